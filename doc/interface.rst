@@ -1,0 +1,368 @@
+Jararaca-BTB interface specification
+====================================
+
+Jararaca-BTB is the branch target buffer of the CPU core. It holds 16,384 taken
+branches in eight ways by 2,048 sets, answers one lookup per clock cycle with a
+48-bit predicted target five cycles after the fetch address is sampled, and
+learns from resolved branches sent by the back end. This document defines what
+is seen at the ports and through the configuration ring, and is the reference
+for the testbench and the reference model. The memory organization is in the
+Jararaca-BTB memory map, and the ring registers are in the Jararaca-BTB ring
+register map.
+
+Parameters
+----------
+
+=================== ======= =====================================================
+Parameter           Default Meaning
+=================== ======= =====================================================
+``REGION_ENTRIES``  64      Region table entries, 48 to 80
+``RING_NODE_ID``    1       Node number of this block on the configuration ring
+=================== ======= =====================================================
+
+The region pointer in an entry is ``P = ceil(log2(REGION_ENTRIES))`` bits wide
+(6 for 48 to 64 entries, 7 for 65 to 80), and the partial tag is ``15 - P`` bits
+wide. The ring register ``ID`` reports ``REGION_ENTRIES``.
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``. Every input except
+the clocks, the resets and ``scan_enable`` is sampled on the rising edge of its
+clock. Every output is driven from a register, through at most one AND gate.
+
+========================= === ========= ===========================================
+Port                      Dir Clock     Description
+========================= === ========= ===========================================
+``clk``                   in            Core clock, 900 MHz
+``rst_n``                 in  async     Core reset, active low
+``fetch_valid``           in  clk       A lookup is offered
+``fetch_addr[47:0]``      in  clk       Fetch address of the lookup
+``fetch_ready``           out clk       A lookup offered in this cycle is accepted
+``pred_valid``            out clk       A prediction is driven in this cycle
+``pred_hit``              out clk       The prediction found a taken branch
+``pred_position[3:0]``    out clk       Instruction slot of the predicted branch
+``pred_target[47:0]``     out clk       Predicted target address
+``upd_valid``             in  clk       A resolved branch is offered
+``upd_pc[47:0]``          in  clk       Address of the resolved branch
+``upd_target[47:0]``      in  clk       Its target address
+``upd_taken``             in  clk       The branch was taken
+``upd_ready``             out clk       A resolved branch offered in this cycle is accepted
+``ring_clk``              in            Ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``            in  async     Ring reset, active low
+``ring_in_valid``         in  ring_clk  A ring packet arrives
+``ring_in_data[47:0]``    in  ring_clk  The arriving packet
+``ring_out_valid``        out ring_clk  A ring packet leaves
+``ring_out_data[47:0]``   out ring_clk  The leaving packet
+``scan_enable``           in            Scan shift enable, 0 in functional mode
+``scan_in[15:0]``         in  clk       Scan chain inputs (chain 15 is clocked by ``ring_clk``)
+``scan_out[15:0]``        out clk       Scan chain outputs, 0 while ``scan_enable`` is 0
+========================= === ========= ===========================================
+
+A transfer on the fetch or update interface takes place in a cycle in which
+both valid and ready are 1 at the rising edge of ``clk``. The sender may change
+or drop valid at any time, and ready does not depend on valid in the same cycle.
+
+Addresses and entries
+---------------------
+
+Instructions are 4 bytes long, so a 64-byte fetch block holds 16 instruction
+slots. The fields of an address ``a`` are:
+
+=============== ============================== ==================================
+Field           Bits                           Use
+=============== ============================== ==================================
+offset          ``a[5:2]``                     Slot within the fetch block
+set             ``a[16:6]``                    One of 2,048 sets
+bank            ``a[8:6]``                     Bank of the set
+row             ``a[16:9]``                    Row of the set within its bank
+tag             ``a[25:17]`` (``a[24:17]``     Partial tag, 9 bits for a 6-bit
+                for a 7-bit pointer)           pointer and 8 bits for a 7-bit one
+region value    ``a[47:14]``                   Upper target bits, kept once in the region table
+low target      ``a[13:2]``                    Kept in the entry
+=============== ============================== ==================================
+
+A branch is identified by its set, tag and slot, so two branch addresses with
+the same set, tag and slot are the same branch to the block. Target bits 1 and
+0 are always 0 in a prediction.
+
+Each set holds eight ways. A valid way holds a tag, a slot, the low target and
+a pointer to a region table entry. Within one set, no two valid ways hold the
+same tag and slot.
+
+Lookup
+------
+
+A lookup accepted at the rising edge that ends cycle ``n`` is answered in cycle
+``n + 5``: ``pred_valid`` is 1 in that cycle and is sampled by the fetch unit at
+the rising edge that ends it. Every accepted lookup gives exactly one
+prediction, in order, one per cycle at most. ``pred_valid`` is 0 in every other
+cycle.
+
+The prediction is computed on the set of the fetch address. A way is a
+candidate when it is valid, its tag equals the tag of the fetch address, and its
+slot is greater than or equal to the offset of the fetch address. If there is
+no candidate, ``pred_hit``, ``pred_position`` and ``pred_target`` are 0. Otherwise
+the candidate with the smallest slot is chosen (the lowest way number among
+equal slots), ``pred_hit`` is 1, ``pred_position`` is its slot and ``pred_target``
+is ``{region value, low target, 2'b00}`` of that way. While ``pred_valid`` is 0,
+``pred_hit``, ``pred_position`` and ``pred_target`` are 0.
+
+``fetch_ready`` is 1 in every cycle except:
+
+* during a core reset and the array clear that follows it, and during a clear
+  requested over the ring (see `Clear`_);
+* one cycle after an update has waited 16 cycles for its bank (see
+  `Bank sharing`_).
+
+With no update waiting on the bank of the lookup stream, the block accepts one
+lookup in every cycle. Lookups never change the table or the replacement state.
+
+Update
+------
+
+Resolved branches are accepted into a 16-entry queue and processed one at a
+time, in the order accepted. ``upd_ready`` is 0 while the queue cannot take
+another branch, during a core reset and the clear that follows it, and during
+a clear requested over the ring. A branch accepted while ``upd_ready`` is 1 is
+never lost except by a reset or a clear (see `Clear`_).
+
+Processing a branch compares its set, tag and slot (from ``upd_pc``) with the
+eight ways of its set. The branch hits when a valid way holds the same tag and
+slot. The outcome is:
+
+=========== ==== ===================================================================
+``taken``   Hit  Result
+=========== ==== ===================================================================
+1           yes  The way is overwritten with the new target; it is a use of the way
+1           no   The new target is installed in the first invalid way (lowest
+                 number), else in the victim way of the replacement state; it is a
+                 use of the way
+0           yes  The way is invalidated
+0           no   Nothing changes
+=========== ==== ===================================================================
+
+Installing or overwriting needs a region table entry for the new target's
+region value (see `Region table`_). When none can be had, a taken branch that
+missed is dropped and a taken branch that hit invalidates its way. Each is
+counted (``UPDATES_DROPPED`` and ``UPDATES_INVALIDATED``) and the replacement
+state is not changed.
+
+Every branch processed, whatever its outcome, increments ``UPDATES_APPLIED``.
+
+Replacement state
+~~~~~~~~~~~~~~~~~
+
+Each set has a seven-bit tree pseudo-LRU state ``b[6:0]``, zero after a clear.
+The victim is found by walking the tree from ``b[0]``, where 0 selects the lower
+half and 1 the upper half:
+
+* ``b[0]`` selects ways 0 to 3 (0) or ways 4 to 7 (1);
+* ``b[1]`` selects ways 0 and 1 (0) or ways 2 and 3 (1), and ``b[2]`` selects
+  ways 4 and 5 (0) or ways 6 and 7 (1);
+* ``b[3]``, ``b[4]``, ``b[5]`` and ``b[6]`` select the lower (0) or upper (1) way
+  of the pairs 0-1, 2-3, 4-5 and 6-7.
+
+A use of way ``w`` sets the three bits on the path to ``w`` to point away from
+it. For example, a use of way 2 sets ``b[0] = 1``, ``b[1] = 0`` and ``b[4] = 1``.
+Invalidations do not change the state, and lookups never read it.
+
+Region table
+~~~~~~~~~~~~
+
+The region table has ``REGION_ENTRIES`` entries. Each holds a 34-bit region
+value and a 15-bit reference count, the number of valid ways that point to it.
+An entry with count 0 is free, and its value has no meaning.
+
+When a branch is processed, its target's region value is searched among the
+entries with a nonzero count that are not being reclaimed. A match is used.
+Otherwise a free entry receives the value. Which free entry is chosen is not
+visible at the ports, except through the ring's region read-back. The
+implementation takes the lowest-numbered free entry whose count has been 0 for
+at least four cycles, so that a lookup that read a way pointing to the old
+value still assembles the old target.
+
+Counts change in the cycle in which the way is written. Overwriting a way
+decrements the count of its old region and increments that of its new one, and
+installing over a valid victim or invalidating a way decrements the old
+region. The counts are exact at all times: the sum of all counts equals the
+number of valid ways, which ``VALID_ENTRIES`` reports.
+
+Region reclaim
+~~~~~~~~~~~~~~
+
+A failed allocation starts a reclaim when none is running. The region to reclaim
+is chosen by a rotating pointer: the first entry with a nonzero count at or after
+the entry following the last one reclaimed (entry 0 after a reset or clear). From
+then on that entry no longer matches in the search, and the block walks the
+sets in bank cycles that lookups and updates leave free, invalidating every way
+that points to the entry, until its count is 0. The reclaim then ends and
+``RECLAIMS`` is incremented. One reclaim runs at a time. ``STATUS`` shows whether
+a reclaim runs and which entry it reclaims.
+
+The walk and the updates never interleave on one set: each step of the walk
+reads a set and writes it back before the next branch is processed, and no walk
+step starts while a branch is between its read and its write.
+
+While a reclaim runs, a branch whose target falls in the reclaimed region is
+given another entry, which may then hold the same value.
+
+Bank sharing
+~~~~~~~~~~~~
+
+Each bank can do one access a cycle. A lookup owns the bank of its set in the
+cycle after it is accepted. Processing a branch reads its bank and later writes
+it, each in a cycle that no lookup uses. An update that has waited 16 cycles for
+a free cycle of its bank clears ``fetch_ready`` for one cycle, which leaves the
+bank free two cycles later. The stalls are counted in ``LOOKUP_STALLS``.
+
+Requests on one resource
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== =====================================================
+Case                            Outcome
+=============================== =====================================================
+Lookup and update on one set    The lookup returns the set as it was either before
+                                or after the update, never a mix of the two
+Update and update on one set    Processed in the order accepted; the second sees the
+                                effect of the first
+Same branch queued twice        The second is processed as a hit on the way written
+                                by the first, if the first installed it
+Update and reclaim on one set   Never interleaved; the order between them is free
+Lookup after a region is freed  A lookup that read a way before its region entry
+                                was freed returns the old target
+Clear and traffic               See `Clear`_
+Ring request during core reset  Answered with an error (see `Configuration ring`_)
+=============================== =====================================================
+
+An update becomes visible to lookups no sooner than three cycles after it is
+accepted. With the queue empty and no lookup on its bank, it becomes visible
+within 12 cycles of being accepted. A lookup's result is fixed in the cycle
+after it is accepted, so a later update never changes a prediction already in
+flight.
+
+Clear
+-----
+
+A clear sets every way of every set invalid, zeroes every replacement state and
+every region count, and sets ``VALID_ENTRIES`` to 0. It follows every core reset
+and is requested by writing 1 to ``CONTROL.CLEAR`` over the ring. The clear
+writes zeros to every row of every memory, which takes 256 cycles.
+
+During a clear both ready outputs are 0 and the block is busy to the ring. A
+clear requested over the ring:
+
+1. starts once the ring write that requested it has been answered;
+2. sets ``fetch_ready`` and ``upd_ready`` to 0;
+3. completes the write of the branch being processed, if its read has been
+   done, and abandons a running reclaim;
+4. discards the queued branches not yet processed, adding their number to
+   ``UPDATES_DISCARDED``;
+5. waits until every accepted lookup has been answered;
+6. writes the memories, then sets both ready outputs to 1.
+
+Every lookup accepted before the clear is answered from the table as it was
+before the clear. No lookup accepted after the clear hits until a new branch is
+installed.
+
+Resets
+------
+
+Each reset is asynchronous at its port and is synchronized in its own clock
+domain by two flip-flops, so it takes effect at the second rising edge of its
+clock after it is asserted and ends at the second rising edge after it is
+released.
+
+========================== ======================================================
+Reset                      Effect
+========================== ======================================================
+``rst_n`` alone            Core domain: the lookup pipe, the queue, the update
+                           path, the region table and the counters are reset, then
+                           the arrays are cleared. A lookup or branch accepted in
+                           the two cycles after ``rst_n`` falls is discarded; no
+                           prediction is driven for such a lookup. The ring node
+                           answers requests with an error until the clear ends.
+``ring_rst_n`` alone       Ring domain: the node forgets any request and response
+                           in progress, and packets arriving during the reset are
+                           lost, those for other nodes too. A register write that
+                           the core has already performed stays done. The core
+                           domain is not affected.
+Both                       Both of the above
+========================== ======================================================
+
+=============== =============================== ===================================
+Reset           Minimum length                  Condition
+=============== =============================== ===================================
+``rst_n``       4 cycles of ``clk``             ``clk`` running
+``ring_rst_n``  4 cycles of ``ring_clk``        ``ring_clk`` and ``clk`` running
+=============== =============================== ===================================
+
+The lengths cover the two synchronizer stages and one cycle with the reset
+applied. A core reset needs no ring cycles, because the core stays busy to the
+ring for the 256 cycles of the clear that follows it, which is over 28 ring
+cycles. A ring reset needs the core clock because the core drops its side of the
+request handshake when it sees the request withdrawn.
+
+No interface accepts a transfer while the logic behind it is in reset:
+``fetch_ready`` and ``upd_ready`` are 0 from the cycle in which the synchronized
+core reset is asserted until the clear after it ends, and the first transfer can
+be accepted in the first cycle in which they are 1 again.
+
+Configuration ring
+------------------
+
+The ring carries one 48-bit packet per ``ring_clk`` cycle between the nodes of
+the core. The requester sends a request to one node and waits for its response
+before sending the next request on the ring, so the ring carries at most one
+outstanding request at a time.
+
+Packet format
+~~~~~~~~~~~~~
+
+========== ================================== ======================================
+Bits       Request                            Response
+========== ================================== ======================================
+``[47]``   0                                  1
+``[46:41]`` node number of the target         node number of the responder
+``[40]``   1 write, 0 read                    1 error, 0 success
+``[39:32]`` register address                  register address of the request
+``[31:0]`` write data (0 for a read)          read data (0 for a write or an error)
+========== ================================== ======================================
+
+Node behaviour
+~~~~~~~~~~~~~~
+
+A packet is a request for this node when bit 47 is 0 and bits 46 to 41 equal
+``RING_NODE_ID``. The node takes such a request off the ring. Every other
+packet is passed on unchanged one ``ring_clk`` cycle after it arrives.
+
+The node hands the request to the core over a four-phase handshake and answers
+it on ``ring_out`` with a response of its own node number. A request is answered
+with an error, without reaching the registers, when the core is in reset or
+clearing. A request that the core has not acknowledged when a core reset begins
+is answered with an error too. A request to an address that is not in the
+register map, or a write to a read-only register, is answered with an error and
+changes nothing.
+
+A response is sent in a cycle in which no packet is being passed on, and waits
+otherwise. A second request for this node that arrives before the first has
+been answered breaks the ring's rule; it is dropped and gets no response.
+
+A write of 1 to ``CONTROL.CLEAR`` is answered with success before the core
+starts the clear and shows itself busy, so a clear is never answered with an
+error unless a core reset intervenes.
+
+A read answered with success returns the register's value at one instant
+between the request's arrival and its response. The latency of a request is
+about four ``ring_clk`` cycles plus four ``clk`` cycles and is not specified
+further.
+
+Scan
+----
+
+The block has 16 scan chains: chains 0 to 14 hold the flip-flops of the core
+domain and chain 15 those of the ring domain. In shift mode ``scan_enable`` is
+1 and both clocks run at 100 MHz. Each ``scan_out`` bit is the last flip-flop of
+its chain ANDed with ``scan_enable``, so all ``scan_out`` bits are 0 in
+functional mode. The chains are assembled in the layout. The RTL has the scan
+ports, with ``scan_out`` tied to 0 and ``scan_in`` unread.

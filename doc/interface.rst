@@ -345,8 +345,19 @@ register map, or a write to a read-only register, is answered with an error and
 changes nothing.
 
 A response is sent in a cycle in which no packet is being passed on, and waits
-otherwise. A second request for this node that arrives before the first has
-been answered breaks the ring's rule; it is dropped and gets no response.
+otherwise. ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is
+0. An error response carries data 0 and the address of the request.
+
+A request that arrives after the previous response, while the core still shows
+the previous acknowledge, is held and handed over once the acknowledge falls. A
+second request for this node that arrives before the first has been answered
+breaks the ring's rule, and it is dropped and gets no response.
+
+A request whose acknowledge reaches the node in the same ``ring_clk`` cycle as
+the core's busy indication is answered with its result, because the core
+performed it. A ring reset that withdraws a request while the core is
+performing it ends the handshake without a response, and the access (a clear
+among them) still takes effect.
 
 A write of 1 to ``CONTROL.CLEAR`` is answered with success before the core
 starts the clear and shows itself busy, so a clear is never answered with an

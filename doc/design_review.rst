@@ -1,0 +1,60 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a concrete failing
+case, and the plan was changed as the fix column says. A second reading of the
+plan added the cases R-1 to R-3. The last column names the test or run that
+covers each fault.
+
+================ ======== ============================================= ============================================= =============================================
+Id               Severity Failing case                                  Fix                                           Covered by
+================ ======== ============================================= ============================================= =============================================
+DR-1             high     64 taken branches in 64 regions are           A failed allocation starts a reclaim of one   Testbench run ``reclaim``
+                          installed and never run again. Every later    region, chosen by a rotating pointer. The
+                          branch in a 65th region finds no free entry   region leaves the search and the update path
+                          and is dropped, so the block stops learning.  walks the sets in free bank cycles until its
+                                                                        count is zero.
+DR-2             high     An update reads a row, a clear zeroes it,     The clear drains first: readies drop, the     Testbench run ``clear``
+                          then the update writes its stale word back.   write in flight completes, a reclaim is
+                          A lookup accepted as the clear starts reads   abandoned, queued updates are discarded and
+                          a row that the clear is driving.              counted, and the lookup pipe empties.
+DR-3             high     The kit's macro model ORs each write into     The project's own macro models write whole    Four-state run after reset, and the
+                          the old word and drives X with the chip       words and hold read data, and are named for   invalidation case of testbench run
+                          enable low, so an invalidation leaves the     every simulation.                             ``random``
+                          valid bit set and ``pred_hit`` is unknown.
+DR-4             high     ``rst_n`` falls and the registered readies    Each ready is its register ANDed with the     Testbench run ``resets``
+                          still accept a transfer while the logic is    inverse of the synchronized reset. The ring
+                          in reset. The ring node forwards a request    node's copy of the core state resets to busy,
+                          to a core in reset.                           and a request caught by a reset gets an
+                                                                        error.
+DR-5             high     A ring register whose clock gate is enabled   The synchronized reset is ORed into every     Testbench run ``resets`` (register reads
+                          only by its write strobe keeps its power-up   clock-gate enable, and the clear into the     after reset) on RTL and on the netlists from
+                          value through reset.                          region entries' enables.                      random and all-ones starts
+DR-6             high     With two 84 um macro rows, a 1.5:1 core at    The spine height and the west region's width  The floorplan run at the first synthesis
+                          54% is 185 to 189 um tall, so a fixed 20 um   are derived from the outline, and long
+                          spine and a 285 by 190 um die cannot both     east-west buses route on M5 to M7 over the
+                          hold.                                         macros.
+DR-7             medium   Region entries move the cell count by only    Synthesized, placed and final counts are      Cell counts at the first synthesis and
+                          about 3,000 cells over the allowed range,     recorded apart, and ``REGION_ENTRIES`` is set placement, in the run records
+                          while hold buffers and the tree add more.     to come nearest 48,000 placed cells.
+DR-8             medium   Update registers at the far end of the spine  Port registers are placed within 45 ps of     The clock measurement on the routed layout
+                          arrive 60 ps after the mean clock arrival,    the mean arrival at every corner. Each        and sign-off's clock check
+                          outside the 55 ps window. A stitched          ``scan_out`` is ANDed with ``scan_enable``.
+                          ``scan_out`` toggles in functional mode.
+DR-9             medium   The Liberty view already charges 2.55 mW a    ``macro_mw`` adds 1.45 mW to each             Sign-off's power and IR checks
+                          macro, so adding 4 mW counts 6.55 mW.         ``fakeram_256x128`` and nothing to the
+                                                                        ``fakeram_256x64``.
+R-1              high     A reclaim walk reads a set, an update reads   The walk and the updates share one sequencer. Testbench run ``reclaim`` (updates to the
+                          the same set, the walk writes its copy, then  A walk step starts only when no update is     walked sets during the walk, counts checked
+                          the update writes its stale copy back. A      between its read and write, and no update is  against the array)
+                          way revives and a count goes wrong.           taken until the walk step has written.
+R-2              medium   The ring has no ready, so a second request    The ring carries one outstanding request at   Testbench run ``ring``
+                          during a four-phase handshake, or a response  a time. A response waits for a free slot, and
+                          that meets a forwarded packet, has no stated  a second request for the node is dropped.
+                          outcome.
+R-3              medium   Acknowledge and busy of a ring-requested      For a clear requested over the ring, the core Testbench run ``clear`` (every clear
+                          clear cross in separate synchronizers, so     shows busy only after the request's handshake response is a success)
+                          busy can arrive first and the clear is        has completed. A core reset shows busy at
+                          answered with an error.                       once.
+================ ======== ============================================= ============================================= =============================================

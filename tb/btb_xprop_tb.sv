@@ -1,0 +1,161 @@
+`timescale 1ns/1ps
+
+module btb_xprop_tb;
+
+    localparam real CORE_PERIOD = 1.111;
+    localparam real RING_PERIOD = 10.0;
+    localparam int  RUN_CYCLES  = 3000;
+
+    logic        clk = 1'b0;
+    logic        ring_clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic        ring_rst_n = 1'b0;
+    logic        fetch_valid = 1'b0;
+    logic [47:0] fetch_addr = '0;
+    logic        upd_valid = 1'b0;
+    logic [47:0] upd_pc = '0;
+    logic [47:0] upd_target = '0;
+    logic        upd_taken = 1'b0;
+    logic        ring_in_valid = 1'b0;
+    logic [47:0] ring_in_data = '0;
+    logic        scan_enable = 1'b0;
+    logic [15:0] scan_in = '0;
+
+    wire         fetch_ready;
+    wire         pred_valid;
+    wire         pred_hit;
+    wire  [3:0]  pred_position;
+    wire  [47:0] pred_target;
+    wire         upd_ready;
+    wire         ring_out_valid;
+    wire  [47:0] ring_out_data;
+    wire  [15:0] scan_out;
+
+    int unknown_cycles = 0;
+    int checked_cycles = 0;
+    int lookups = 0;
+    int updates = 0;
+    int responses = 0;
+
+    btb dut (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .fetch_valid    (fetch_valid),
+        .fetch_addr     (fetch_addr),
+        .fetch_ready    (fetch_ready),
+        .pred_valid     (pred_valid),
+        .pred_hit       (pred_hit),
+        .pred_position  (pred_position),
+        .pred_target    (pred_target),
+        .upd_valid      (upd_valid),
+        .upd_pc         (upd_pc),
+        .upd_target     (upd_target),
+        .upd_taken      (upd_taken),
+        .upd_ready      (upd_ready),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_enable    (scan_enable),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    always #(CORE_PERIOD / 2) clk = ~clk;
+    always #(RING_PERIOD / 2) ring_clk = ~ring_clk;
+
+    // control outputs, and data outputs while their valid is high
+    task automatic check_core_outputs(string phase);
+        logic unknown;
+        unknown = $isunknown({fetch_ready, upd_ready, pred_valid, pred_hit, scan_out});
+        if (pred_valid === 1'b1) begin
+            unknown = unknown | $isunknown({pred_position, pred_target});
+        end
+        checked_cycles++;
+        if (unknown) begin
+            unknown_cycles++;
+            $error("unknown output in %s at %0t: fetch_ready=%b upd_ready=%b pred_valid=%b pred_hit=%b scan_out=%h",
+                   phase, $time, fetch_ready, upd_ready, pred_valid, pred_hit, scan_out);
+        end
+    endtask
+
+    always @(posedge ring_clk) begin
+        if (ring_rst_n && $isunknown(ring_out_valid)) begin
+            unknown_cycles++;
+            $error("unknown ring_out_valid at %0t", $time);
+        end
+        if (ring_out_valid === 1'b1) begin
+            responses++;
+            if ($isunknown(ring_out_data)) begin
+                unknown_cycles++;
+                $error("unknown ring_out_data at %0t", $time);
+            end
+        end
+    end
+
+    initial begin
+        // both resets from an unknown start
+        repeat (8) @(posedge ring_clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+
+        // outputs known from the first cycle after the synchronized reset
+        repeat (4) @(posedge clk);
+        repeat (400) begin
+            @(posedge clk);
+            check_core_outputs("clear");
+        end
+
+        // ring read of the identification register
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = {1'b0, 6'd1, 1'b0, 8'h00, 32'h0};
+        @(negedge ring_clk);
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+
+        // mixed traffic
+        repeat (RUN_CYCLES) begin
+            @(negedge clk);
+            fetch_valid = ($urandom_range(3) != 0);
+            fetch_addr = {$urandom, $urandom} & 48'h0000_03ff_fffc;
+            upd_valid = ($urandom_range(7) == 0);
+            upd_pc = {$urandom, $urandom} & 48'h0000_03ff_fffc;
+            upd_target = {30'h0, 4'($urandom_range(15)), 12'($urandom_range(4095)), 2'b00};
+            upd_taken = ($urandom_range(3) != 0);
+            @(posedge clk);
+            if (fetch_valid && fetch_ready) begin
+                lookups++;
+            end
+            if (upd_valid && upd_ready) begin
+                updates++;
+            end
+            #0.01;
+            check_core_outputs("traffic");
+        end
+
+        fetch_valid = 1'b0;
+        upd_valid = 1'b0;
+        repeat (50) @(posedge clk);
+        $display("cycles checked %0d, lookups %0d, updates %0d, ring responses %0d, unknown %0d",
+                 checked_cycles, lookups, updates, responses, unknown_cycles);
+        if (unknown_cycles != 0 || lookups == 0 || updates == 0 || responses == 0) begin
+            $error("XPROP FAIL");
+        end
+        else begin
+            $display("XPROP PASS");
+        end
+        $finish;
+    end
+
+    initial begin
+        #200us;
+        $error("XPROP FAIL: watchdog");
+        $finish;
+    end
+
+endmodule

@@ -31,3 +31,51 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 [power]
 mode = "func"
 macro_mw = { fakeram_256x128 = 1.45, fakeram_256x64 = 0.0 }
+
+# clock, reset and test inputs are driven like the data ports
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# functional ports keep their budgets in shift
+[[timing.port]]
+name = "fetch_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "pred_*"
+modes = ["shift"]
+output_ns = [0.0, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

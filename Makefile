@@ -1,0 +1,83 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+
+top := btb
+platform := build/platform/asap7
+stamps := build/$(top)/stamps
+synth_dir := build/$(top)/synth
+netlist := $(synth_dir)/$(top).v
+equiv_dir := build/$(top)/equivalence
+
+rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sdc := $(wildcard constraints/*.sdc)
+
+.PHONY: all platform synth equivalence early versions clean FORCE
+
+all: synth
+
+# content stamps
+# $(stamps)/NAME.sum holds the sums of its files and is rewritten only when
+# one of them changes. Stages depend on the sum, so they are redone when the
+# content of an input changes and not when only its date does.
+define content_stamp
+$(stamps)/$(1).sum: FORCE $(3)
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+FORCE:
+
+# platform copy
+$(eval $(call content_stamp,platform,flow/platform.sh))
+
+$(platform)/.made: $(stamps)/platform.sum
+	sh flow/platform.sh $(platform)
+	touch $@
+
+platform: $(platform)/.made
+
+# synthesis
+$(eval $(call content_stamp,synth,design.json flow/platform.sh $(rtl) $(sdc) $(SYNTH_TOOL_FILES)))
+
+$(netlist): $(stamps)/synth.sum | $(platform)/.made
+	mkdir -p $(synth_dir)
+	$(SYNTH_RUN) $(platform) $(synth_dir) constraints/btb_func.sdc $(rtl) 2>&1 | tee $(synth_dir)/synth.log
+
+synth: $(netlist)
+
+# equivalence of the netlist with the RTL
+$(eval $(call content_stamp,equivalence,$(netlist) $(rtl) $(EQUIV_TOOL_FILES),$(netlist)))
+
+$(equiv_dir)/passed: $(stamps)/equivalence.sum
+	rm -f $@
+	$(EQUIV_RUN) $(equiv_dir) $(netlist) $(synth_dir)/stages $(platform) $(rtl)
+	touch $@
+
+equivalence: $(equiv_dir)/passed
+
+# constraints and taps on the synthesized netlist
+early: $(netlist)
+	signoff run signoff/$(top).toml --early $(netlist) --out build/signoff-early-synth -j 4
+
+# layout
+# flow/layout.mk gives the rules of these stages. It may use netlist,
+# platform, stamps, content_stamp and the variables of tools/tools.mk.
+layout_stages := floorplan place cts route final
+.PHONY: $(layout_stages)
+-include flow/layout.mk
+ifeq ($(wildcard flow/layout.mk),)
+$(layout_stages):
+	@echo "$@: flow/layout.mk is missing" >&2; exit 1
+endif
+
+versions:
+	@$(SYNTH_VERSION)
+	@$(PNR_VERSION)
+	@$(SIM_VERSION)
+	@$(EQUIV_VERSION)
+
+clean:
+	rm -rf build/$(top)

@@ -1,0 +1,19 @@
+# synthesis
+SYNTH_RUN := gatesyn tools/synth.tcl
+SYNTH_VERSION := gatesyn --version
+
+# place and route; a stage script follows on the command line
+PNR_RUN := laypnr -exit
+PNR_VERSION := laypnr -version
+
+# simulation; sources and options follow
+SIM_RUN := poppy sim
+SIM_VERSION := poppy --version
+
+# equivalence of the synthesized netlist with the RTL
+EQUIV_RUN := sh tools/eqcheck/run.sh
+EQUIV_VERSION := eqcheck --version
+
+# files whose content decides whether synthesis or the equivalence check is redone
+SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
+EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/job.yaml

@@ -1,5 +1,5 @@
 module btb #(
-    parameter REGION_ENTRIES = 64,
+    parameter REGION_ENTRIES = 80,
     parameter RING_NODE_ID   = 6'd1
 ) (
     // core clock and reset

@@ -100,6 +100,7 @@ module btb_core_regs #(
     // event counters
     wire [COUNTERS-1:0]    event_pulse = {ev_stall, ev_applied, ev_reclaim_done, ev_discarded, ev_invalidated, ev_dropped};
     wire [16*COUNTERS-1:0] event_counts;
+    wire [16*8-1:0]        counter_file = {{16*(8-COUNTERS){1'b0}}, event_counts};
 
     genvar i;
     generate
@@ -146,7 +147,7 @@ module btb_core_regs #(
         else if (command_addr == ADDR_VALID)
             read_data = {17'b0, valid_entries};
         else if (counter_offset < COUNTERS)
-            read_data = {16'b0, event_counts[16*counter_offset[2:0] +: 16]};
+            read_data = {16'b0, counter_file[16*counter_offset[2:0] +: 16]};
         else if (value_hit)
             read_data = region_ring_value[31:0];
         else if (state_hit)

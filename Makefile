@@ -73,6 +73,11 @@ $(layout_stages):
 	@echo "$@: flow/layout.mk is missing" >&2; exit 1
 endif
 
+# four-state run after reset
+.PHONY: xprop
+xprop:
+	$(XPROP_RUN)
+
 versions:
 	@$(SYNTH_VERSION)
 	@$(PNR_VERSION)

@@ -35,7 +35,7 @@
   "model": "model/btb_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/btb_func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/btb_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -11,6 +11,8 @@ set_case_analysis 0 [get_ports scan_enable]
 source [file join [file dirname [info script]] btb_common.sdc]
 
 # scan ports
-# None is timed here. With scan_enable at 0 no flop selects its scan input
-# and each scan_out is held at 0 by its AND gate, so no path runs through
-# them in this mode; the shift mode times them.
+# They carry no data in this mode, since every scan mux selects its functional
+# input and each scan_out is held at 0, but they keep 40% of the period so that
+# no input is left without a delay.
+set scan_budget [expr {0.4 * 1111}]
+source [file join [file dirname [info script]] btb_scan.sdc]

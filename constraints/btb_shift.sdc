@@ -11,21 +11,5 @@ set_case_analysis 1 [get_ports scan_enable]
 source [file join [file dirname [info script]] btb_common.sdc]
 
 # scan chains, south edge, 40% of the period
-# Chains 0 to 14 hold core flops and chain 15 the ring node's, so bit 15
-# is timed against ring_clk.
-set core_scan_in {}
-set core_scan_out {}
-for {set chain 0} {$chain < 15} {incr chain} {
-    lappend core_scan_in "scan_in\[$chain\]"
-    lappend core_scan_out "scan_out\[$chain\]"
-}
-
-set_input_delay {*}$core_clock -max 4000 [get_ports $core_scan_in]
-set_input_delay {*}$core_clock -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_clock -max 4000 [get_ports $core_scan_out]
-set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
-
-set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
+set scan_budget [expr {0.4 * 10000}]
+source [file join [file dirname [info script]] btb_scan.sdc]

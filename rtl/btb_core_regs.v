@@ -98,7 +98,21 @@ module btb_core_regs #(
     end
 
     // event counters
-    wire [COUNTERS-1:0]    event_pulse = {ev_stall, ev_applied, ev_reclaim_done, ev_discarded, ev_invalidated, ev_dropped};
+    // events are registered first, so the counters start a cycle late and stay
+    // off the paths of the update sequencer
+    reg  [COUNTERS-1:0]    event_pulse;
+    reg  [4:0]             discarded_count;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            event_pulse     <= {COUNTERS{1'b0}};
+            discarded_count <= 5'b0;
+        end else begin
+            event_pulse     <= {ev_stall, ev_applied, ev_reclaim_done, ev_discarded, ev_invalidated, ev_dropped};
+            discarded_count <= ev_discarded_count & {5{ev_discarded}};
+        end
+    end
+
     wire [16*COUNTERS-1:0] event_counts;
     wire [16*8-1:0]        counter_file = {{16*(8-COUNTERS){1'b0}}, event_counts};
 
@@ -106,7 +120,7 @@ module btb_core_regs #(
     generate
         for (i = 0; i < COUNTERS; i = i + 1) begin : gen_counter
             reg  [15:0] count;
-            wire [4:0]  amount = (i == 2) ? (ev_discarded_count & {5{ev_discarded}}) : {4'b0, event_pulse[i]};
+            wire [4:0]  amount = (i == 2) ? discarded_count : {4'b0, event_pulse[i]};
             wire [16:0] sum = {1'b0, count} + {12'b0, amount};
             wire        counter_clock;
 

@@ -1,0 +1,55 @@
+LAYOUT_DIR ?= build/btb
+LAYOUT_NETLIST ?= $(or $(netlist),build/btb/synth/btb.v)
+LAYOUT_SDC ?= constraints/btb_func.sdc
+LAYOUT_PLATFORM ?= $(or $(platform),build/platform/asap7)
+LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOUT_DIR) \
+  PLATFORM_DIR=$(wildcard $(LAYOUT_PLATFORM))
+LAYOUT_SETTINGS = flow/settings.tcl
+
+.PHONY: floorplan place ci-place place-picture
+
+floorplan: $(LAYOUT_DIR)/floorplan/btb.odb
+place: $(LAYOUT_DIR)/place/btb.odb $(LAYOUT_DIR)/reports/place.txt
+place-picture: $(LAYOUT_DIR)/reports/placed.png
+
+# fails on open endpoints, unmatched constraints, bad macros or open supplies
+ci-place: $(LAYOUT_DIR)/global_place/btb.odb
+	$(LAYOUT_ENV) CHECK_STAGE=global_place $(PNR_RUN) -log $(LAYOUT_DIR)/global_place/check.log flow/check_place.tcl
+
+# each stage is redone when the content of its script, the settings, the
+# constraints or the database of the stage before it changes
+layout_inputs = $(LAYOUT_SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk
+
+$(eval $(call content_stamp,floorplan,flow/floorplan.tcl $(layout_inputs) $(LAYOUT_NETLIST),$(LAYOUT_NETLIST) $(if $(platform),$(platform)/.made)))
+
+$(LAYOUT_DIR)/floorplan/btb.odb: $(stamps)/floorplan.sum
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(@D)/floorplan.log flow/floorplan.tcl
+
+# stage, script, previous stage
+define layout_stage
+$$(eval $$(call content_stamp,$(1),flow/$(2).tcl $$(layout_inputs) $(LAYOUT_DIR)/$(3)/btb.odb,$(LAYOUT_DIR)/$(3)/btb.odb))
+
+$(LAYOUT_DIR)/$(1)/btb.odb: $(stamps)/$(1).sum
+	@mkdir -p $$(@D)
+	$$(LAYOUT_ENV) $$(PNR_RUN) -log $$(@D)/$(1).log flow/$(2).tcl
+endef
+
+$(eval $(call layout_stage,taps,taps,floorplan))
+$(eval $(call layout_stage,power_grid,power_grid,taps))
+$(eval $(call layout_stage,scan_swap,scan_swap,power_grid))
+$(eval $(call layout_stage,global_place,global_place,scan_swap))
+$(eval $(call layout_stage,scan_stitch,scan_stitch,global_place))
+$(eval $(call layout_stage,place,detail_place,scan_stitch))
+
+$(LAYOUT_DIR)/global_place/btb.def $(LAYOUT_DIR)/place/btb.def: %.def: %.odb
+
+$(LAYOUT_DIR)/reports/place.txt: flow/report.tcl $(LAYOUT_DIR)/place/btb.odb
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) REPORT_STAGE=place $(PNR_RUN) -log $(@D)/place.log flow/report.tcl
+
+$(LAYOUT_DIR)/reports/placed.png: flow/picture.tcl $(LAYOUT_DIR)/place/btb.def
+	@mkdir -p $(@D)
+	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no viewer for the picture" >&2; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/place/btb.def PICTURE=$@ \
+	  $(LAYOUT_VIEW_RUN) -log $(@D)/picture.log flow/picture.tcl

@@ -1,0 +1,134 @@
+# paths
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set design btb
+set root [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [file normalize [setting LAYOUT_DIR [file join $root build $design]]]
+
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+  set platform_dir $::env(PLATFORM_DIR)
+} elseif {[file isdirectory [file join $root build platform asap7]]} {
+  set platform_dir [file join $root build platform asap7]
+} else {
+  # the run-time copy is made by the platform step; the installed kit is read only
+  set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+}
+
+set netlist [setting NETLIST [file join $root build $design synth btb.v]]
+set sdc_func [setting SDC_FUNC [file join $root constraints btb_func.sdc]]
+set threads [setting PNR_THREADS 8]
+
+# libraries
+set vt_flavors {L R SL}
+set corner SS
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs [file join $platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+
+proc load_libraries {} {
+  global platform_dir tech_lef cell_lefs macro_masters vt_flavors corner
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef [file join $platform_dir lef $master.lef]
+  }
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty [file join $platform_dir lib NLDM $master.lib]
+  }
+}
+
+proc stage_file {stage {ext odb}} {
+  global build_dir design
+  return [file join $build_dir $stage $design.$ext]
+}
+
+proc open_stage {stage} {
+  global threads sdc_func platform_dir
+  set_thread_count $threads
+  load_libraries
+  read_db [stage_file $stage]
+  read_sdc $sdc_func
+  source [file join $platform_dir setRC.tcl]
+  # the trunk runs on M5, far below the platform's estimate for clock wires
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {stage {def 0}} {
+  file mkdir [file dirname [stage_file $stage]]
+  write_db [stage_file $stage]
+  if {$def} {
+    write_def [stage_file $stage def]
+  }
+}
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 1.5
+# core {width height} in um once the RTL is frozen; until then it follows the netlist
+set frozen_core {}
+set die_margin 2.16
+set channel_width 15.0
+set macro_halo_x 0.5
+set macro_halo_y 1.08
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+set spine_register_width 12.0
+
+# taps
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# power grid
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# placement
+# repairs add no SLVT, so its share stays what synthesis chose
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_SL}
+set place_density 0.62
+set scan_core_chains 15
+set scan_ring_clock ring_clk
+set scan_core_clock clk
+
+# repair
+set max_wire_length 200
+
+# scan twins of the plain flip-flops: {scan master, output needs an inverter}
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
+    return [list SDFH${drive}_ASAP7_75t_$vt 0]
+  }
+  if {[regexp {^DFFHQ(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $master_name -> drive vt]} {
+    return [list SDFH${drive}_ASAP7_75t_$vt 1]
+  }
+  return {}
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}

@@ -17,3 +17,9 @@ EQUIV_VERSION := eqcheck --version
 # files whose content decides whether synthesis or the equivalence check is redone
 SYNTH_TOOL_FILES := tools/tools.mk tools/synth.tcl
 EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/job.yaml
+
+# four-state simulation of the reset sequence
+XPROP_RUN := sh tools/xprop.sh
+
+# layout pictures
+LAYOUT_VIEW_RUN := openroad -exit

@@ -73,6 +73,22 @@ $(layout_stages):
 	@echo "$@: flow/layout.mk is missing" >&2; exit 1
 endif
 
+# placed netlist and its equivalence with the RTL
+placed_dir := build/$(top)/place
+$(placed_dir)/$(top).v: $(placed_dir)/$(top).odb flow/write_netlist.tcl
+	NETLIST_STAGE=place $(PNR_RUN) -log $(placed_dir)/write_netlist.log flow/write_netlist.tcl
+
+.PHONY: equivalence-placed check-floorplan
+equivalence-placed: $(placed_dir)/$(top).v
+	$(EQUIV_RUN) build/$(top)/equivalence-placed $< $(synth_dir)/stages $(platform) $(rtl)
+
+# floorplan and scan targets on the placed layout
+lef_dir = $(platform)/lef
+check-floorplan: $(placed_dir)/$(top).def
+	python3 flow/check_floorplan.py $< --floorplan-sizes build/$(top)/floorplan/sizes.txt \
+	  --lef $(lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef $(lef_dir)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
+
 # four-state run after reset
 .PHONY: xprop
 xprop:

@@ -17,7 +17,7 @@ mkdir -p "$work/in"
 # standard cells as synthesis used them, macros as boxes
 cells=""
 for group in INVBUF SIMPLE AO OA SEQ; do
-    for flavour in LVT SLVT; do
+    for flavour in LVT RVT SLVT; do
         cells="$cells $(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*)"
     done
 done

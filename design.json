@@ -29,7 +29,19 @@
     "files": ["model/btb_model.sv", "tb/btb_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=latency"]
+    "plusargs": [
+      "+test=latency",
+      "+test=capacity",
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +cycles=6000",
+      "+test=hammer",
+      "+test=reclaim",
+      "+test=clear",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_transfer",
+      "+test=ring"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/btb_model.sv",

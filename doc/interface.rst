@@ -182,7 +182,7 @@ implementation takes the lowest-numbered free entry whose count has been 0 for
 at least four cycles, so that a lookup that read a way pointing to the old
 value still assembles the old target.
 
-Counts change in the cycle in which the way is written. Overwriting a way
+Counts change in the cycle after the way is written. Overwriting a way
 decrements the count of its old region and increments that of its new one, and
 installing over a valid victim or invalidating a way decrements the old
 region. The counts are exact at all times: the sum of all counts equals the
@@ -259,7 +259,7 @@ clear requested over the ring:
 4. discards the queued branches not yet processed, adding their number to
    ``UPDATES_DISCARDED``;
 5. waits until every accepted lookup has been answered;
-6. writes the memories, then sets both ready outputs to 1.
+6. writes the memories, then sets both ready outputs to 1 in the same cycle.
 
 Every lookup accepted before the clear is answered from the table as it was
 before the clear. No lookup accepted after the clear hits until a new branch is

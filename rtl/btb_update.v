@@ -68,6 +68,7 @@ module btb_update #(
 
     localparam         PC_W       = TAG_W + 15;
     localparam integer LAST_ENTRY = REGION_ENTRIES - 1;
+    localparam integer COPIES     = 4;
 
     // sequencer state
     reg         waiting;
@@ -104,7 +105,7 @@ module btb_update #(
         .upd_target    (upd_target[47:2]),
         .upd_taken     (upd_taken),
         .upd_ready_reg (upd_ready_reg),
-        .block         (clear_request | (clear_active & ~clear_done)),
+        .block         (clear_request | clear_active),
         .flush         (first_drain),
         .pop           (pop),
         .head_valid    (head_valid),
@@ -117,9 +118,9 @@ module btb_update #(
     assign queue_count = occupancy;
 
     // branch in process
-    reg  [33:0] target_value;
-    reg  [11:0] target_low;
-    reg         taken;
+    reg  [COPIES*34-1:0] target_value;
+    reg  [11:0]          target_low;
+    reg                  taken;
 
     always @(posedge clk) begin
         if (start) begin
@@ -129,7 +130,7 @@ module btb_update #(
         if (pop) begin
             bank_tag     <= head_pc[TAG_W+14:15];
             bank_slot    <= head_pc[3:0];
-            target_value <= head_target[47:14];
+            target_value <= {COPIES{head_target[47:14]}};
             target_low   <= head_target[13:2];
             taken        <= head_taken;
         end
@@ -143,35 +144,32 @@ module btb_update #(
     end
 
     // region table
-    wire             match_found;
-    wire [PTR_W-1:0] match_index;
-    wire             free_found;
-    wire [PTR_W-1:0] free_index;
+    wire             region_ok;
+    wire [PTR_W-1:0] region_index;
     wire             reclaim_done;
     wire             rotate_found;
     wire [6:0]       rotate_index;
+    reg              write_done;
     reg              write_install;
     reg  [PTR_W-1:0] decrement_index;
     reg  [3:0]       decrement_amount;
     reg  [6:0]       reclaim_next;
-    reg              region_ok;
-    reg  [PTR_W-1:0] region_index;
 
     btb_region_table #(
-        .REGION_ENTRIES (REGION_ENTRIES)
+        .REGION_ENTRIES (REGION_ENTRIES),
+        .COPIES         (COPIES)
     ) u_region (
         .clk              (clk),
         .reset            (reset),
         .scan_enable      (scan_enable),
         .clear            (clear_write),
-        .search_value     (target_value),
-        .match_found      (match_found),
-        .match_index      (match_index),
-        .free_found       (free_found),
-        .free_index       (free_index),
-        .increment        (write_grant & write_install),
+        .search_values    (target_value),
+        .search_found     (region_ok),
+        .search_index     (region_index),
+        .value_write      (write_grant),
+        .count_write      (write_done),
+        .increment        (write_install),
         .increment_index  (region_index),
-        .decrement        (write_grant & (|decrement_amount)),
         .decrement_index  (decrement_index),
         .decrement_amount (decrement_amount),
         .reclaim_active   (reclaim_active),
@@ -211,22 +209,18 @@ module btb_update #(
         .rdata (plru_row)
     );
 
-    // read result, searched in the same cycle
+    // read result
     reg  [7:0]         result_valid_ways;
     reg  [7:0]         result_match_ways;
     reg  [8*PTR_W-1:0] result_regions;
     reg  [6:0]         result_plru;
 
-    // The search runs at least four cycles after the last count change, because
-    // a read grant lies between them, so every free entry has aged enough.
     always @(posedge clk) begin
         if (bank_result_valid) begin
             result_valid_ways <= bank_result_valid_ways;
             result_match_ways <= bank_result_match_ways;
             result_regions    <= bank_result_regions;
             result_plru       <= plru_row[8*bank_index +: 7];
-            region_ok         <= match_found | free_found;
-            region_index      <= match_found ? match_index : free_index;
         end
     end
 
@@ -343,12 +337,33 @@ module btb_update #(
         end
     end
 
-    // valid ways
+    // Counts and valid_entries change in the cycle after the write grant, to keep
+    // the arbiter off the count adders. The pop comes at the earliest in that same
+    // cycle, and the search compares in the cycle after the pop, so it never sees
+    // a count in flux. An entry freed by a write granted in cycle g reads 0 from
+    // g+2 and gets a new value at the end of g+6 at the earliest, while a lookup
+    // that read the old way did so before g and reads the value by g+2.
+    always @(posedge clk) begin
+        if (reset)
+            write_done <= 1'b0;
+        else
+            write_done <= write_grant;
+    end
+
+    // valid ways, carry select
+    wire [5:0]  valid_low  = {2'b00, valid_entries[3:0]} + {5'd0, write_install} - {2'b00, decrement_amount};
+    wire [10:0] valid_up   = valid_entries[14:4] + 11'd1;
+    wire [10:0] valid_down = valid_entries[14:4] - 11'd1;
+
     always @(posedge clk) begin
         if (reset | clear_write)
             valid_entries <= 15'd0;
-        else if (write_grant)
-            valid_entries <= valid_entries + {14'd0, write_install} - {11'd0, decrement_amount};
+        else if (write_done & valid_low[5])
+            valid_entries <= {valid_down, valid_low[3:0]};
+        else if (write_done & valid_low[4])
+            valid_entries <= {valid_up, valid_low[3:0]};
+        else if (write_done)
+            valid_entries[3:0] <= valid_low[3:0];
     end
 
     // clear, after reset or on request once the step in flight is written.

@@ -72,6 +72,7 @@ ifeq ($(wildcard flow/layout.mk),)
 $(layout_stages):
 	@echo "$@: flow/layout.mk is missing" >&2; exit 1
 endif
+-include flow/handoff.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place
@@ -102,3 +103,39 @@ versions:
 
 clean:
 	rm -rf build/$(top)
+
+# scan shift, Vt share and floorplan on the final layout
+final_dir := build/$(top)/final
+.PHONY: scan-shift vt-share check-floorplan-final signoff
+
+scan-shift: $(final_dir)/$(top).def
+	SIM_RUN="$(SIM_RUN)" sh tools/scan_shift.sh $(final_dir)/$(top).v $< build/$(top)/scan_shift
+
+vt-share: $(final_dir)/$(top).def
+	python3 flow/vt_share.py $<
+
+check-floorplan-final: $(final_dir)/$(top).def
+	python3 flow/check_floorplan.py $< --floorplan-sizes build/$(top)/floorplan/sizes.txt \
+	  --lef $(lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef $(lef_dir)/asap7sc7p5t_28_R_1x_220121a.lef \
+	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
+
+# sign-off and the project's own checks on a full rebuild
+# Every check runs even after a failure, and the target fails at the end if any did.
+signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final
+
+signoff: final
+	@mkdir -p build/signoff
+	@results=(); failed=0; \
+	signoff run signoff/$(top).toml --out build/signoff/$(top) -j 8 2>&1 | tee build/signoff/$(top).log || true; \
+	verdict=$$(tail -1 build/signoff/$(top).log); \
+	if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off: $$verdict"); \
+	else results+=("FAIL  sign-off: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
+	for check in $(signoff_checks); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check"); \
+	  else results+=("FAIL  $$check"); failed=$$((failed + 1)); fi; \
+	done; \
+	echo "=== summary"; \
+	printf '%s\n' "$${results[@]}"; \
+	echo "$$failed of $$(( $(words $(signoff_checks)) + 1 )) failed"; \
+	[ $$failed -eq 0 ]

@@ -84,8 +84,8 @@ def main():
           f"settings: utilization {settings.get('utilization')} (target {FLOORPLAN_UTILIZATION})")
     check(abs(float(settings.get("aspect_ratio", 0)) - ASPECT_RATIO) < 1e-9,
           f"settings: aspect ratio {settings.get('aspect_ratio')} (target {ASPECT_RATIO})")
-    check(settings.get("top_signal_layer") == TOP_SIGNAL_LAYER,
-          f"settings: top signal layer {settings.get('top_signal_layer')} (target {TOP_SIGNAL_LAYER})")
+    top_layer = settings.get("signal_layers", "").split("-")[-1]
+    check(top_layer == TOP_SIGNAL_LAYER, f"settings: signal layers {settings.get('signal_layers')} (top {TOP_SIGNAL_LAYER})")
     check(settings.get("scan_core_chains") == str(SCAN_CHAINS - 1),
           f"settings: {settings.get('scan_core_chains')} core chains (target {SCAN_CHAINS - 1})")
 
@@ -216,7 +216,8 @@ def main():
     flops = {name for name, (master, *_) in placed.items() if master.startswith("SDFH")}
     plain = [name for name, (master, *_) in placed.items() if re.match(r"DFF|DHL|DLL", master)]
     check(not plain, f"{len(plain)} flip-flops without scan {plain[:3]}")
-    buffers = {name for name, (master, *_) in placed.items() if re.match(r"(BUF|HB)", master)}
+    # repair may put buffers and inverter pairs on scan paths
+    buffers = {name for name, (master, *_) in placed.items() if re.match(r"(BUF|HB|INV)", master)}
 
     def loads(net, pin_name):
         found_loads, queue, seen = [], [net], set()
@@ -255,7 +256,7 @@ def main():
             order.append(current)
             following = loads(pin_net.get((current, "QN")), "SI")
             current = following[0] if len(following) == 1 else None
-        out_net = pin_net.get(("PIN", f"scan_out[{chain}]"))
+        out_net = source(pin_net.get(("PIN", f"scan_out[{chain}]")))
         driver = [inst for inst, pin in nets.get(out_net, []) if pin == "Y"]
         gate_ok = False
         if driver and order:

@@ -53,3 +53,28 @@ $(LAYOUT_DIR)/reports/placed.png: flow/picture.tcl $(LAYOUT_DIR)/place/btb.def
 	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no viewer for the picture" >&2; exit 1; }
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$(LAYOUT_DIR)/place/btb.def PICTURE=$@ \
 	  $(LAYOUT_VIEW_RUN) -log $(@D)/picture.log flow/picture.tcl
+
+# clock tree, routing and hand-off
+.PHONY: clock-report
+
+$(eval $(call layout_stage,cts,cts,place))
+
+cts: $(LAYOUT_DIR)/cts/btb.odb
+
+$(eval $(call layout_stage,route,route,cts))
+
+route: $(LAYOUT_DIR)/route/btb.odb
+
+$(eval $(call layout_stage,final,final,route))
+
+$(LAYOUT_DIR)/final/btb.def: $(LAYOUT_DIR)/final/btb.odb
+
+$(LAYOUT_DIR)/final/btb.gds: flow/gds.py $(LAYOUT_DIR)/final/btb.def
+	$(PYTHON_EXE) flow/gds.py $(LAYOUT_PLATFORM) $(LAYOUT_DIR)/final/btb.def $@ 2>&1 | tee $(@D)/gds.log
+
+final: $(LAYOUT_DIR)/final/btb.odb $(LAYOUT_DIR)/final/btb.gds
+
+# clock latency, skew and port registers at every mode and corner
+clock-report: $(LAYOUT_DIR)/final/btb.def
+	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no timer for the clock report" >&2; exit 1; }
+	$(LAYOUT_ENV) $(LAYOUT_VIEW_RUN) -no_splash flow/clock_report.tcl

@@ -13,7 +13,7 @@ foreach master $macro_masters {
 read_def $source_def
 
 file mkdir [file dirname $picture]
-save_image -resolution 0.25 \
+save_image -resolution [setting PICTURE_RESOLUTION 0.25] \
   -display_option {Layers/* false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \

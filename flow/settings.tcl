@@ -132,3 +132,95 @@ proc dbu {microns} {
 proc snap_down {value grid} {
   return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
+
+# clock tree
+set repair_corners {SS FF}
+# SLVT buffers take about 50 ps off the insertion for some 500 cells, well inside the SLVT share
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 50
+set ring_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set hold_margin 5
+# delay cells, which the platform's *xp* pattern bars, pad hold with about half the cells that buffers need
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc load_corner_libraries {corner_list} {
+  global platform_dir tech_lef cell_lefs macro_masters vt_flavors
+  define_corners {*}$corner_list
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach master $macro_masters {
+    read_lef [file join $platform_dir lef $master.lef]
+  }
+  foreach corner $corner_list {
+    foreach vt $vt_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        # the oldest release of a group, as in the platform's own lists
+        set libs [lsort [glob [file join $platform_dir lib NLDM asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]]
+        read_liberty -corner $corner [lindex $libs 0]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner [file join $platform_dir lib NLDM $master.lib]
+    }
+  }
+}
+
+# After the tree the constraints are read with ::clock_tree_built set, so port
+# budgets count from the mean arrival and clocks are propagated.
+proc open_corner_stage {stage} {
+  global threads sdc_func platform_dir repair_corners
+  set_thread_count $threads
+  load_corner_libraries $repair_corners
+  read_db [stage_file $stage]
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  read_sdc $sdc_func
+}
+
+proc macro_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+# Repairs see shift paths too, since the scan enable is freed.
+proc repair_constraints {} {
+  unset_case_analysis [get_ports scan_enable]
+}
+
+proc report_corners {label} {
+  global repair_corners
+  foreach corner $repair_corners {
+    set scene [lindex [get_scenes $corner] 0]
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+    }
+    puts [format "%s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f ps" $label $corner {*}$figures]
+  }
+}
+
+# routing
+set signal_layers M2-M7
+set trunk_layers M5-M7
+set route_adjustment 0.25
+set extraction_rules [file join $platform_dir rcx_patterns.rules]
+
+# hand-off
+set fill_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# clock report
+set clock_report_modes {func shift}
+set clock_report_corners {SS TT FF}
+set insertion_limit 350
+set skew_limit 80
+set port_register_window 45

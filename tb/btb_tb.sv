@@ -1323,6 +1323,70 @@ module btb_tb;
 
   // runs
 
+  // first-taken pick over full sets of one tag, slots in random order, with each ordered
+  // pair of ways found next to each other in slot order in some set of every bank
+  task automatic first_taken_orders();
+    branch_t list[$];
+    logic [47:0] addresses[$];
+    int sets[$];
+    bit next_to[8][8];
+    int slots[16];
+    int by_slot[16];
+    int ways_in_order[$];
+    int pairs;
+    int row;
+    int set;
+    int pick;
+    int swap;
+    int tag;
+
+    tag = 300;
+    for (int bank = 0; bank < 8; bank++) begin
+      foreach (next_to[a, b])
+        next_to[a][b] = 0;
+      pairs = 0;
+
+      // rows from 160 up are left empty by the rest of the run
+      for (row = 160; row < 256 && pairs < 56; row++) begin
+        set = row * 8 + bank;
+        foreach (slots[i])
+          slots[i] = i;
+        for (int i = 15; i > 0; i--) begin
+          pick = urange(i + 1);
+          swap = slots[i];
+          slots[i] = slots[pick];
+          slots[pick] = swap;
+        end
+
+        foreach (by_slot[i])
+          by_slot[i] = -1;
+        for (int w = 0; w < 8; w++) begin
+          by_slot[slots[w]] = w;
+          list.push_back(branch(make_pc(set, tag, slots[w]), make_target(region_pool[urange(6)]), 1));
+        end
+        ways_in_order = by_slot.find(x) with (x >= 0);
+        for (int i = 0; i < 7; i++)
+          if (!next_to[ways_in_order[i]][ways_in_order[i + 1]]) begin
+            next_to[ways_in_order[i]][ways_in_order[i + 1]] = 1;
+            pairs++;
+          end
+        sets.push_back(set);
+      end
+      if (pairs < 56)
+        fail($sformatf("bench: only %0d of 56 ordered way pairs placed in bank %0d", pairs, bank));
+    end
+
+    // ways are taken in order in an empty set, so way w holds the w-th branch of its set
+    install(list);
+    wait_idle();
+
+    foreach (sets[i])
+      for (int offset = 0; offset < 16; offset++)
+        addresses.push_back(make_pc(sets[i], tag, offset));
+    look_up(addresses);
+    $display("latency: first-taken pick checked on %0d full sets", sets.size());
+  endtask
+
   task automatic run_latency();
     branch_t list[$];
     logic [47:0] addresses[$];
@@ -1405,6 +1469,7 @@ module btb_tb;
       wait_idle();
     end
 
+    first_taken_orders();
     check_state(1);
     $display("latency: %0d lookups, %0d predictions, %0d hits, latency %0d cycles", lookups_accepted,
              predictions_seen, hits_matched, max_latency);
@@ -1856,6 +1921,116 @@ module btb_tb;
     strict_lookup(list[0].pc, "a lookup of a branch of the reclaimed region");
     check_state(1, 0, 0);
     $display("reclaim: a running reclaim was abandoned by a clear");
+
+    reclaim_rotation();
+  endtask
+
+  // each region is given eight branches 256 sets apart, so a walk cannot finish before the
+  // register reads are done, and not-taken updates of the eight end the reclaim instead
+  task automatic reclaim_rotation();
+    branch_t list[$];
+    logic [47:0] homes[128][8];
+    logic [31:0] status;
+    logic [31:0] state;
+    logic [31:0] value;
+    logic [31:0] rtl_base;
+    logic [33:0] region;
+    int unsigned model_base;
+    int scan[$];
+    int entry;
+    int steps;
+    bit stopped;
+
+    reg_write(8'h01, 32'h1);
+    for (int i = 0; i < 2000 && core_state == CORE_RUN; i++)
+      clocks(1);
+    wait_running();
+    resync_base();
+    reg_read(8'h07, rtl_base);
+    model_base = model.reclaims;
+
+    // entry e gets the e-th region, used by eight branches
+    for (int e = 0; e < region_entries; e++) begin
+      region = rnd();
+      for (int k = 0; k < 8; k++) begin
+        homes[e][k] = make_pc(k * 256 + e * 4 + k % 4, 20, e % 16);
+        list.push_back(branch(homes[e][k], make_target(region), 1));
+      end
+    end
+    install(list);
+    wait_idle();
+
+    stopped = 0;
+    steps = 0;
+    for (int step = 0; step <= region_entries && !stopped; step++) begin
+      install_one(branch(make_pc(5, 21, step % 16), make_target(rnd()), 1));
+      entry = model.reclaim_entry;
+      if (!model.reclaim_active)
+        fail("bench: the model started no reclaim");
+
+      // the reclaim is seen running on the entry after the last one
+      status = 0;
+      for (int i = 0; i < 20; i++) begin
+        reg_read(8'h02, status);
+        if (status[1] || status[0])
+          break;
+      end
+      if (!status[1]) begin
+        fail($sformatf("no reclaim running after failed allocation %0d (STATUS %h)", step, status));
+        stopped = 1;
+        break;
+      end
+      if (status[14:8] != entry[6:0])
+        fail($sformatf("reclaim %0d runs on entry %0d, expected entry %0d", step, status[14:8], entry));
+
+      // the RECLAIM bit of the reclaimed entry, of the entries one index bit away, and at times of all
+      scan.delete();
+      scan.push_back(entry);
+      for (int b = 0; b < 7; b++)
+        if ((entry ^ (1 << b)) < region_entries)
+          scan.push_back(entry ^ (1 << b));
+      if (step % 16 == 0)
+        for (int j = 0; j < region_entries; j++)
+          if (j != entry)
+            scan.push_back(j);
+      foreach (scan[i]) begin
+        reg_read(8'h90 + 8'(scan[i]), state);
+        if (state[31] != (scan[i] == entry))
+          fail($sformatf("REGION_STATE[%0d].RECLAIM is %0d during the reclaim of entry %0d", scan[i], state[31], entry));
+      end
+      reg_read(8'h02, status);
+      if (!status[1] || status[14:8] != entry[6:0])
+        fail($sformatf("bench: the reclaim of entry %0d ended before its %0d register reads (STATUS %h)", entry,
+                       scan.size(), status));
+
+      // end it by hand, then give the entry a new region
+      model.finish_reclaim();
+      list.delete();
+      for (int k = 0; k < 8; k++)
+        list.push_back(branch(homes[entry][k], make_target(rnd()), 0));
+      install(list);
+      wait_idle();
+      reg_read(8'h02, status);
+      if (status[1:0] !== 2'b01 || status[14:8] != entry[6:0])
+        fail($sformatf("STATUS %h after the reclaim of entry %0d", status, entry));
+      reg_read(8'h07, value);
+      if (value[15:0] != 16'(rtl_base + model.reclaims - model_base))
+        fail($sformatf("RECLAIMS %0d after reclaim %0d, expected %0d", value[15:0], step,
+                       rtl_base + model.reclaims - model_base));
+      if (!status[0])
+        stopped = 1;
+
+      list.delete();
+      region = rnd();
+      for (int k = 0; k < 8; k++)
+        list.push_back(branch(homes[entry][k], make_target(region), 1));
+      install(list);
+      steps++;
+    end
+
+    wait_idle();
+    check_state(1, 0, entry);
+    $display("reclaim: %0d reclaims in turn, last on entry %0d", steps, entry);
   endtask
 
   int clear_iterations = 27;

@@ -145,7 +145,7 @@ def main():
         west_edge = low_x if west_edge is None else min(west_edge, low_x)
         if index % 4 < 3 and index + 1 in banks and "low" in banks[index + 1]:
             gap = banks[index + 1]["low"][0] - (high_x + bank_width)
-            check(0 <= gap <= 0.1, f"bank {index} abuts bank {index + 1} ({gap:.3f} um)")
+            check(0.1 <= gap <= 0.2, f"bank {index} stands back to back with bank {index + 1} ({gap:.3f} um apart)")
     if west_edge is not None:
         share = (core[2] - west_edge) / core_width
         check(0.6 <= share <= 0.72, f"macro field holds {100 * share:.1f}% of the core width (east two thirds)")

@@ -93,12 +93,38 @@ if {$mode eq "shift"} {
 }
 
 # registers on the fetch, prediction and update ports
+# A path that ends at a clock gate's enable counts for every register behind that gate.
+proc gated_registers {gate} {
+  set found {}
+  set pins [get_pins -of_objects $gate -filter "direction == output"]
+  while {[llength $pins] > 0} {
+    set pins [lassign $pins pin]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend found [get_full_name $cell]
+      }
+    }
+  }
+  return $found
+}
+
 set port_registers {}
 set inputs [get_ports -filter "direction == input" {fetch_* upd_*}]
 foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    foreach name [gated_registers $cell] {
+      dict set port_registers $name 1
+    }
+  } else {
+    dict set port_registers [get_full_name $cell] 1
   }
 }
 set outputs [get_ports -filter "direction == output" {fetch_* pred_* upd_*}]

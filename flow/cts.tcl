@@ -68,8 +68,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each memory gets a buffer of its own beside its pin, fed from the net above the leaf
-# nearest to it, so that it is clocked with the registers around it.
+# Each memory gets a buffer of its own beside its pin, fed from the tree some levels
+# above the leaf nearest to it.
 foreach iterm [macro_clock_pins] {
   set name [[$iterm getInst] getName]
   set root [dict get $macro_clock_net $name]
@@ -93,10 +93,17 @@ foreach iterm [macro_clock_pins] {
   if {$best eq ""} {
     error "no leaf of $root for $name"
   }
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} {
-      set feed [[[$driver getInst] findITerm A] getNet]
+  set feed $best
+  for {set level 0} {$level < $macro_clock_lead} {incr level} {
+    foreach driver [$feed getITerms] {
+      if {[$driver isOutputSignal]} {
+        set above [[[$driver getInst] findITerm A] getNet]
+      }
     }
+    if {[llength [$above getBTerms]] > 0} {
+      break
+    }
+    set feed $above
   }
   $iterm connect $feed
   set macro_box [[$iterm getInst] getBBox]

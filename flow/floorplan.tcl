@@ -91,7 +91,7 @@ for {set column 3} {$column >= 0} {incr column -1} {
   set high_x $x
   set low_x [snap_down [expr {$high_x - $channel_width - $bank_width}] $macro_grid]
   set pair_x [linsert $pair_x 0 [list $low_x $high_x]]
-  set x [snap_down [expr {$low_x - $bank_width}] $macro_grid]
+  set x [snap_down [expr {$low_x - $bank_width - $macro_spacing}] $macro_grid]
 }
 set macro_field_x [lindex $pair_x 0 0]
 set west_width [expr {$macro_field_x - $core_llx}]
@@ -105,7 +105,7 @@ dict for {index halves} $banks {
 }
 
 # replacement state macro, pins west, its top on the spine's lower edge
-set plru_x [snap_down [expr {$macro_field_x - $plru_width}] $macro_grid]
+set plru_x [snap_down [expr {$macro_field_x - $plru_width - $macro_spacing}] $macro_grid]
 set plru_y [expr {$south_y + $bank_height - $plru_height}]
 place_macro -macro_name [$plru getName] -location [list $plru_x $plru_y] -orientation R0 -exact
 

@@ -114,3 +114,94 @@ Scan ports (shift)         4 ns of the 10 ns shift period
 Port budgets count from the mean clock arrival at the registers. The registers
 on the fetch, prediction and update paths are placed within 45 ps of that mean
 at every corner, against the 5% (55 ps) that sign-off allows.
+
+Floorplan
+---------
+
+The outline is a rectangle, wider than tall, sized so that standard cells and
+macros fill 54% of the core at a 1.5:1 aspect ratio. Every flip-flop is counted
+as its scan twin, because scan is inserted after the floorplan. The height is
+rounded to a 2.16 um step (eight rows), which keeps both macro rows on the M4
+track grid, and the width follows from the area on a 0.432 um step. The
+floorplan script derives every size below from the netlist.
+
+======================= ====================================== =================================
+Item                    Derivation                             Value at RTL freeze
+======================= ====================================== =================================
+Cell area               netlist, flip-flops as SDFH            5,929 um2
+Macro area              16 x 1,404.5 + 702.2 um2               23,174 um2
+Core area               (cells + macros) / 0.54                53,867 um2
+Core height             sqrt(area / 1.5), 2.16 um step         190.080 um
+Core width              area / height, 0.432 um step           283.392 um (1.491:1)
+Die                     core and a 2.16 um margin              287.712 x 194.400 um
+Spine height            core height - 2 x 84 um                22.08 um
+West region width       core width - macro field               89.2 um
+======================= ====================================== =================================
+
+The west third holds the logic. The fetch and prediction pins are placed on the
+north edge above it, the ring pins on the west edge, and the clock, reset and
+scan pins on the south edge with ``clk`` at the west end. The replacement-state
+macro (``fakeram_256x64``) stands in the west region against the south macro
+row, with its top on the spine's lower edge and its pins facing west.
+
+The east two thirds hold the sixteen data macros in two rows of four bank pairs,
+flush with the north and south core edges, banks 0 to 3 in the north row and 4
+to 7 in the south row, west to east. In each pair the low macro is mirrored
+(MY) so that its pins face east and the high macro is unmirrored (R0) with its
+pins facing west, and the 15 um channel between them holds the bank's compare,
+pick, result and holding registers. Pairs stand back to back, 0.128 um apart,
+which keeps the spacing of wide M4 shapes between the macros' obstructions.
+
+The spine between the macro rows carries the row addresses, chip enables and
+write data east and the bank results west on M5 to M7, over the macros, which
+block only M1 to M4. Its rows hold the update input registers, placed in a 12 um
+region at its east end beside the update pins, and repeaters.
+
+Power grid
+----------
+
+============ ============================= ======================================
+Layer        Shape                         Purpose
+============ ============================= ======================================
+M1, M2       rails on every row            cell supply
+M5           0.12 um straps, 5.4 um pitch  reach the macros' M4 supply pins
+M6           0.288 um straps, 5.4 um pitch
+M7           0.544 um straps, 10.8 um pitch stitching
+M8, M9       1.6 um straps, 21.6 um pitch  block supply pins ``VDD`` and ``VSS``
+============ ============================= ======================================
+
+Signals are routed on M1 to M7. The vias between M6 and M7 and between M8 and
+M9 are spaced by cut pitch to keep the via spacing rules.
+
+Clock tree
+----------
+
+``clk`` enters at the south-west corner. The tree is built from the register
+sinks with the clock wires estimated on M5, and the memories' clock pins are
+taken off before the tree is built and hung on tree buffers three levels above
+the leaves afterwards, so that they are clocked with the registers and not on a
+separate macro tree. ``ring_clk`` has a tree of its own. After the tree the
+constraints are read again, so that the port budgets count from the mean clock
+arrival, and setup and hold are repaired at the slow and fast corners.
+
+============================== ======= =============================
+Item                           Limit   Plan
+============================== ======= =============================
+Insertion delay                350 ps  300 ps
+Skew                           80 ps   as the tree builder gives it
+Port registers from the mean   45 ps   sign-off allows 55 ps
+============================== ======= =============================
+
+Budgets
+-------
+
+================= ==================================================================
+Item              Plan
+================= ==================================================================
+Cells             48,000 placed, taps and fill aside. ``REGION_ENTRIES`` is 80, the
+                  largest allowed size, because smaller tables fall further short
+Vt                LVT unrestricted, SLVT at most 32% of the cells
+IR drop           3% per rail, with each ``fakeram_256x128`` at 4 mW. The Liberty view
+                  already charges 2.55 mW, so 1.45 mW is added to each, and nothing to
+                  the ``fakeram_256x64``
+================= ==================================================================

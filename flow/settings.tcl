@@ -82,7 +82,7 @@ proc save_stage {stage {def 0}} {
 set utilization 0.54
 set aspect_ratio 1.5
 # core {width height} in um once the RTL is frozen; until then it follows the netlist
-set frozen_core {}
+set frozen_core {283.392 190.080}
 set die_margin 2.16
 set channel_width 15.0
 # macros back to back keep the wide-metal spacing between their M4 obstructions

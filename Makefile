@@ -90,6 +90,11 @@ check-floorplan: $(placed_dir)/$(top).def
 	  --lef $(lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef $(lef_dir)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
 
+# README picture of the routed layout
+.PHONY: layout-picture
+layout-picture: build/$(top)/final/$(top).def flow/picture_routed.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=doc/layout.png $(LAYOUT_VIEW_RUN) flow/picture_routed.tcl
+
 # four-state run after reset
 .PHONY: xprop
 xprop:

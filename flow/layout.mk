@@ -78,3 +78,11 @@ final: $(LAYOUT_DIR)/final/btb.odb $(LAYOUT_DIR)/final/btb.gds
 clock-report: $(LAYOUT_DIR)/final/btb.def
 	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no timer for the clock report" >&2; exit 1; }
 	$(LAYOUT_ENV) $(LAYOUT_VIEW_RUN) -no_splash flow/clock_report.tcl
+
+# timing and cell counts of the final layout
+.PHONY: final-report
+final-report: $(LAYOUT_DIR)/reports/final.txt
+
+$(LAYOUT_DIR)/reports/final.txt: flow/report.tcl $(LAYOUT_DIR)/final/btb.odb
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) REPORT_STAGE=final $(PNR_RUN) -log $(@D)/final.log flow/report.tcl

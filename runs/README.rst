@@ -16,7 +16,8 @@ cf63936    synthesis        34,294      -389       -6,483    n/a       n/a      
 cf63936    detailed place   38,202      -8.3       -16.6     n/a       n/a              n/a      n/a           `First placement`_
 199b6ad    synthesis        34,523      +78        0         n/a       n/a              n/a      n/a           `First synthesis`_
 8795cc6    detailed route   45,004      +128.9     0         +4.8      86 edges, 1 trk  7        7,012         `First route`_
-7a4db22    final            45,004      +130.1     0         +7.4      86 edges, 1 trk  0        see sign-off  `First route`_
+7a4db22    sign-off (fail)  44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
+6e3fb34    sign-off (pass)  44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for
@@ -25,3 +26,4 @@ detailed routing, with none over the physical track count.
 .. _First synthesis: 01_first_synthesis.rst
 .. _First placement: 02_first_placement.rst
 .. _First route: 03_first_route.rst
+.. _First sign-off: 04_first_signoff.rst

@@ -15,7 +15,32 @@ cells and 17 SRAM macros (sixteen `fakeram_256x128` for the data array, one
 
 ## Targets and results
 
-FIGURES_PENDING
+Figures are from the sign-off run at commit 6e3fb34 (`signoff run signoff/btb.toml`,
+recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own scripts on the
+same layout. SRAM timing and power rest on the typical-only memory views, so the figures
+that involve the memories are estimates.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | setup slack +0.111 ns | sign-off `slack` |
+| Hold, fast corner FF, 10 ps hold uncertainty | 0 ns | hold slack +0.007 ns | sign-off `slack` |
+| Modes | func and shift | both timed at SS, TT and FF, all pass | sign-off `slack` |
+| Insertion delay of `clk` | 350 ps | 279.9 ps (SS), 222.1 ps (TT), 193.1 ps (FF) | `make clock-report` |
+| Clock skew of `clk` | 80 ps | 36.9 ps (SS), 33.8 ps (TT), 33.7 ps (FF) | `make clock-report` |
+| Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 15.9 ps (own script, SS), 16.5 ps (sign-off) | `make clock-report`, sign-off `clocks` |
+| Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns | as stated | met, ports timed from the mean arrival | sign-off `sdc`, `slack` |
+| SLVT share of cells | 32% | 1.27% (565 of 44,506) | `make vt-share` |
+| Outline | 1.5:1 at 54% | core 283.392 x 190.080 um (1.491:1) at 54.0%, die 287.712 x 194.400 um | `make check-floorplan` |
+| Signal layers | M1 to M7, M8 and M9 power | met | sign-off `routing`, `make check-floorplan-final` |
+| Static IR drop per rail | 3% | 0.52% (3.6 mV), fed at the block's M9 supply pins | sign-off `ir` |
+| Pins: fetch and prediction north, updates east, ring west, clock at the south-west corner | as stated | met | `make check-floorplan` |
+| Lookup latency | 5 cycles | 5 | testbench, `FIGURE lookup_latency_cycles` |
+| Capacity | 16,384 entries | 16,384 | testbench, `FIGURE capacity_entries` |
+| Throughput | 1 lookup a cycle | 1,000 lookups per 1,000 cycles | testbench, `FIGURE lookups_per_kcycle` |
+| Cells | about 48,000 placed | 34,482 synthesized, 44,506 in the final layout (taps and fill aside) | synthesis, flow report |
+| Scan | full scan, 16 chains | 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated | `make scan-shift` |
+| DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 90% lines and branches reached | sign-off `mutants`, `coverage` |
 
 ## Documents
 

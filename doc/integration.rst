@@ -87,16 +87,15 @@ clk      1.111 ns  10 ns       35 ps / 10 ps            ``clk``
 ring_clk 10 ns     10 ns       35 ps / 10 ps            ``ring_clk``
 ======== ========= =========== ======================== ========================
 
-The insertion delays below are the views' clock tree arcs at a clock slew of
-0, early and late. They were read from the views of the layout whose database
-checksum begins ``280b5772`` (hand-off run at commit ``199b6ad`` with
-uncommitted changes), and are to be confirmed from the sign-off run.
+The insertion delays below were measured by ``make clock-report`` on the
+signed-off layout of commit 6e3fb34 (the same layout as the views of commit
+daef4f4), from the clock pin to the register clock pins, in both modes alike.
 
 ======== =============== =============== ===============
 Clock    SS (ps)         TT (ps)         FF (ps)
 ======== =============== =============== ===============
-clk      212 to 262      170 to 214      147 to 190
-ring_clk 75 to 88        57 to 67        48 to 56
+clk      279.9           222.1           193.1
+ring_clk 100.5           77.8            66.7
 ======== =============== =============== ===============
 
 Port budgets
@@ -171,15 +170,16 @@ Checks
 instantiates it in a top that brings out every port, and times the
 clock-to-output of the ``clk`` outputs with propagated clocks and a 10 fF
 load. It fails if a view does not load, or if a faster corner does not give
-an earlier output than a slower one, late and early. The run named above
-gave the following in both modes, with no warnings while loading.
+an earlier output than a slower one, late and early. The hand-off run at
+commit daef4f4 gave the following in both modes, with no warnings while
+loading.
 
 ====== ============ ==============
 Corner Latest (ps)  Earliest (ps)
 ====== ============ ==============
-SS     550.2        363.8
-TT     412.2        272.9
-FF     336.1        223.6
+SS     570.3        390.1
+TT     416.3        293.6
+FF     330.6        241.0
 ====== ============ ==============
 
 Limits of the views

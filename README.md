@@ -75,4 +75,46 @@ Each stage is redone when the content of one of its inputs changes.
 
 ## Status
 
-STATUS_PENDING
+The RTL is frozen at commit 6e3fb34 with the outline above (core 283.392 x
+190.080 um, die 287.712 x 194.400 um, 54% utilization at the floorplan). After the
+freeze an RTL change needs a reason from a report, a review or a failing test, given
+in its commit.
+
+Closed, on the layout of commit 6e3fb34:
+
+- `signoff run signoff/btb.toml` gives SIGNOFF PASS in both modes at every corner
+  (28 checks passed, five not applicable: frozen, antenna, rebuilt, levels and faults).
+  There is one level, so flat timing across a hierarchy does not apply.
+- The project's own checks pass: the scan shift through all 16 chains
+  (`make scan-shift`), the four-state run after reset (`make xprop`), insertion, skew
+  and port-register arrival at every corner and mode (`make clock-report`), the SLVT
+  share (`make vt-share`), and the floorplan and scan targets on the placed and final
+  layouts (`make check-floorplan`, `make check-floorplan-final`). Each was seen to fail
+  on a deliberately broken input (records in [runs/](runs/README.rst)).
+- The testbench confirms the five-cycle latency, the 16,384-entry capacity and one
+  lookup a cycle, and covers every fault of the design review
+  ([doc/design_review.rst](doc/design_review.rst)).
+
+Open and known weaknesses:
+
+- The locked limits give a planned size of 96,000 cells, where the statement of work
+  estimates 48,000. The figure only bounds the synthesized netlist (1.5 times), which
+  it meets at 34,482, and the block places 44,506 cells with `REGION_ENTRIES` at its
+  largest allowed value, 80.
+- Hold slack at the fast corner is +6.9 ps, a thin margin, because hold repair aims
+  at 5 ps.
+- The memories have typical-only timing and power views, so every figure that
+  involves them is an estimate. The IR drop is fed at the block's own M9 supply pins,
+  so the top's grid adds its drop to the 0.52% measured here.
+- Global routing leaves 71 gcell edges one track over the capacity that it reserves
+  for detailed routing, with none over the physical track count. Detailed routing
+  closes with no marker.
+- Two mutants survive (a queue entry's clock-gate reset term, and one macro's chip
+  enable stuck at 1). Neither changes a port in any cycle.
+- The project's clock script counts 155 port registers where sign-off counts 170,
+  so its port-register figure may leave some out. Sign-off's own figure (16.5 ps)
+  passes.
+- The testbench's prediction check allows a window of versions of a set under
+  contention, counter saturation is not tested, and the 9-bit-tag configuration
+  (64 or fewer region entries) is not simulated, since the bench cannot change
+  the parameter.

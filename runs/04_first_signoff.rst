@@ -44,6 +44,12 @@ DRC markers beyond stock   0 (116 of 580 windows)        drc
 Mutants caught             28 of 30, 20 of 20 control    mutants
 ========================== ============================= =================
 
+``make signoff`` from a clean clone of commit cf074ed then rebuilt every result
+from synthesis to GDS and ended with ``SIGNOFF PASS btb: 29 passed``, the record
+check now comparing the figures with ``runs/signoff.csv``, and with all seven of
+the project's own checks passing (scan shift, four-state run, clock report, Vt
+share, and the floorplan check on the placed and the final layout).
+
 What stays weak: the hold margin at the fast corner is 6.9 ps, because hold
 repair aims at 5 ps. The IR drop is fed at all 13 M9 pin shapes of each rail,
 so the drop in the top's grid comes on top of it. The memories' timing and

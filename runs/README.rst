@@ -18,6 +18,7 @@ cf63936    detailed place   38,202      -8.3       -16.6     n/a       n/a      
 8795cc6    detailed route   45,004      +128.9     0         +4.8      86 edges, 1 trk  7        7,012         `First route`_
 7a4db22    sign-off (fail)  44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 6e3fb34    sign-off (pass)  44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
+cf074ed    make signoff     44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for

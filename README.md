@@ -84,6 +84,9 @@ Closed, on the layout of commit 6e3fb34:
 
 - `signoff run signoff/btb.toml` gives SIGNOFF PASS in both modes at every corner
   (28 checks passed, five not applicable: frozen, antenna, rebuilt, levels and faults).
+  `make signoff` from a clean clone of commit cf074ed rebuilt everything to GDS and gave
+  SIGNOFF PASS with 29 checks passed (the figures matching runs/signoff.csv) and every
+  own check passing.
   There is one level, so flat timing across a hierarchy does not apply.
 - The project's own checks pass: the scan shift through all 16 chains
   (`make scan-shift`), the four-state run after reset (`make xprop`), insertion, skew

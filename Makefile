@@ -92,8 +92,9 @@ check-floorplan: $(placed_dir)/$(top).def
 
 # README picture of the routed layout
 .PHONY: layout-picture
-layout-picture: build/$(top)/final/$(top).def flow/picture_routed.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE=doc/layout.png $(LAYOUT_VIEW_RUN) flow/picture_routed.tcl
+layout-picture: build/$(top)/final/$(top).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
+	  $(LAYOUT_VIEW_RUN) flow/picture.tcl
 
 # four-state run after reset
 .PHONY: xprop

@@ -147,7 +147,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 # 70 ps before the registers. That eases their 50 ps hold on some 2,000 inputs (a fifth fewer hold
 # cells) and gives the read path the same time, while their write inputs have slack to spare.
 set macro_clock_lead 3
-set hold_margin 5
+# hold is repaired to 15 ps so that detailed routing, which takes 5 to 10 ps of it at the
+# fast corner, leaves a margin
+set hold_margin 15
 # delay cells, which the platform's *xp* pattern bars, pad hold with about half the cells that buffers need
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

@@ -88,14 +88,14 @@ ring_clk 10 ns     10 ns       35 ps / 10 ps            ``ring_clk``
 ======== ========= =========== ======================== ========================
 
 The insertion delays below were measured by ``make clock-report`` on the
-signed-off layout of commit 6e3fb34 (the same layout as the views of commit
-daef4f4), from the clock pin to the register clock pins, in both modes alike.
+signed-off layout of commit 4a600f2, from the clock pin to the register clock
+pins, in both modes alike.
 
 ======== =============== =============== ===============
 Clock    SS (ps)         TT (ps)         FF (ps)
 ======== =============== =============== ===============
-clk      279.9           222.1           193.1
-ring_clk 100.5           77.8            66.7
+clk      277.9           220.5           191.6
+ring_clk 100.8           78.2            67.1
 ======== =============== =============== ===============
 
 Port budgets
@@ -171,15 +171,15 @@ instantiates it in a top that brings out every port, and times the
 clock-to-output of the ``clk`` outputs with propagated clocks and a 10 fF
 load. It fails if a view does not load, or if a faster corner does not give
 an earlier output than a slower one, late and early. The hand-off run at
-commit daef4f4 gave the following in both modes, with no warnings while
+commit 4a600f2 gave the following in both modes, with no warnings while
 loading.
 
 ====== ============ ==============
 Corner Latest (ps)  Earliest (ps)
 ====== ============ ==============
-SS     570.3        390.1
-TT     416.3        293.6
-FF     330.6        241.0
+SS     572.7        387.8
+TT     417.7        292.1
+FF     331.1        240.0
 ====== ============ ==============
 
 Limits of the views

@@ -40,7 +40,7 @@ that involve the memories are estimates.
 | Cells | about 48,000 placed | 34,482 synthesized, 46,818 in the final layout (taps and fill aside) | synthesis, flow report |
 | Scan | full scan, 16 chains | 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated | `make scan-shift` |
 | DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 90% lines and branches reached | sign-off `mutants`, `coverage` |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 99.4% of lines and 99.1% of branches (bar 90%) | sign-off `mutants`, `coverage` |
 
 ## Documents
 

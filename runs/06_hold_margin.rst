@@ -25,4 +25,6 @@ Global route edges over reserve  71              78
 The whole sign-off run at commit 4a600f2, with ``--record``, ended in
 ``SIGNOFF PASS btb: 28 passed``. The cell count moved closer to the planned
 48,000 as a side effect, since the extra cells are hold padding on the memories'
-inputs. The landing test passed on a clean clone of the same commit.
+inputs. The landing test passed on a clean clone of the same commit, and ``make signoff``
+from a clean clone of commit 7dea0ec rebuilt the layout and ended in ``SIGNOFF PASS
+btb: 29 passed`` with all seven of the project's own checks passing.

@@ -20,6 +20,7 @@ cf63936    detailed place   38,202      -8.3       -16.6     n/a       n/a      
 6e3fb34    sign-off (pass)  44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 cf074ed    make signoff     44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 4a600f2    sign-off (pass)  46,818      +93.0      0         +11.2     78 edges, 1 trk  0        6,960         `Hold margin`_
+7dea0ec    make signoff     46,818      +93.0      0         +11.2     78 edges, 1 trk  0        6,960         `Hold margin`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for

@@ -84,9 +84,9 @@ Closed, on the layout of commit 4a600f2:
 
 - `signoff run signoff/btb.toml` gives SIGNOFF PASS in both modes at every corner
   (28 checks passed, five not applicable: frozen, antenna, rebuilt, levels and faults).
-  `make signoff` from a clean clone of commit cf074ed (hold margin 5 ps) rebuilt
-  everything to GDS and gave SIGNOFF PASS with 29 checks passed and every own check
-  passing; the hold margin was then raised to 15 ps and the layout signed off again.
+  `make signoff` from a clean clone of commit 7dea0ec rebuilt everything to GDS and
+  gave SIGNOFF PASS with 29 checks passed (the figures matching runs/signoff.csv) and
+  every own check passing.
 - The project's own checks pass: the scan shift through all 16 chains
   (`make scan-shift`), the four-state run after reset (`make xprop`), insertion, skew
   and port-register arrival at every corner and mode (`make clock-report`), the SLVT

@@ -85,3 +85,10 @@ min = 16384
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 1.5:1 at 54% starting utilization
+# core 283.392 x 190.080 um, die 287.712 x 194.400 um
+[[goal]]
+figure = "die_area_um2"
+min = 55931.0
+max = 55931.5

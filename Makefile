@@ -73,6 +73,7 @@ $(layout_stages):
 	@echo "$@: flow/layout.mk is missing" >&2; exit 1
 endif
 -include flow/handoff.mk
+-include flow/docs.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place

@@ -5,6 +5,7 @@ if {![info exists ::env(CHECK_LIB)]} {
   foreach lib $::env(CHECK_LIBS) {
     set ::env(CHECK_LIB) $lib
     set log [file join $::env(CHECK_DIR) [file rootname [file tail $lib]].log]
+    file delete [file join $::env(CHECK_DIR) [file rootname [file tail $lib]].ports.txt]
     if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit [info script] >& $log}]} {
       puts "$lib: session failed, see $log"
       set failed 1
@@ -45,6 +46,64 @@ if {![info exists ::env(CHECK_LIB)]} {
       }
     }
   }
+
+  # each port's slack and arrival against the block's own, in the same mode and corner
+  # Figures agree within 1 ps or 0.2%, whichever is larger.
+  foreach lib $::env(CHECK_LIBS) {
+    set name [file rootname [file tail $lib]]
+    set tables {}
+    foreach kind {reference ports} {
+      set path [file join $::env(CHECK_DIR) $name.$kind.txt]
+      if {![file exists $path]} {
+        puts "$name: $path is missing"
+        set failed 1
+        continue
+      }
+      set channel [open $path]
+      foreach line [split [string trim [read $channel]] \n] {
+        dict set tables $kind [lindex $line 1] $line
+      }
+      close $channel
+    }
+    if {[dict size $tables] != 2} {
+      continue
+    }
+    set compared 0
+    set worst 0.0
+    set misses 0
+    foreach port [lsort -unique [concat [dict keys [dict get $tables reference]] [dict keys [dict get $tables ports]]]] {
+      if {![dict exists $tables reference $port] || ![dict exists $tables ports $port]} {
+        puts "$name $port: only one of the block and the view times it"
+        incr misses
+        continue
+      }
+      set block [dict get $tables reference $port]
+      set view [dict get $tables ports $port]
+      foreach index {2 3} label {late early} {
+        set expected [lindex $block $index]
+        set found [lindex $view $index]
+        if {$expected eq "none" || $found eq "none"} {
+          if {$expected ne $found} {
+            puts "$name [lindex $block 0] $port $label: block $expected, view $found"
+            incr misses
+          }
+          continue
+        }
+        incr compared
+        set difference [expr {abs($found - $expected)}]
+        set worst [expr {max($worst, $difference)}]
+        if {$difference > max(1.0, 0.002 * abs($expected))} {
+          puts "$name [lindex $block 0] $port $label: block $expected ps, view $found ps"
+          incr misses
+        }
+      }
+    }
+    puts [format "%-16s %d port figures against the block, worst difference %.2f ps, %d misses" $name $compared $worst $misses]
+    if {$misses || !$compared} {
+      set failed 1
+    }
+  }
+
   unset ::env(CHECK_LIB)
   exit $failed
 }
@@ -86,8 +145,17 @@ close $file
 read_verilog $wrapper
 link_design top
 
-create_clock -name clk -period 1111 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# clocks, margins and on-chip variation as the view was written
+# The arcs carry no derate, so the block's own 5% each way is applied to them
+# here, as the top must do. The memories' extra derate is inside the arcs.
+set channel [open [file rootname $lib].sdc]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(create_clock|set_clock_uncertainty) } $line]
+      || [regexp {^set_timing_derate -(early|late) [0-9.]+$} $line]} {
+    eval $line
+  }
+}
+close $channel
 
 # With ideal clocks the timer takes the block's own tree latency back out of its arcs.
 set_propagated_clock [all_clocks]
@@ -106,3 +174,8 @@ foreach path [find_timing_paths -path_delay min -to $clocked_outputs -group_path
 report_checks -path_delay max -to $clocked_outputs
 report_checks -path_delay min -to $clocked_outputs
 puts "clock_to_output $name $latest $earliest"
+
+source [file join [file dirname [info script]] handoff_ports.tcl]
+set channel [open [file join $::env(CHECK_DIR) $name.ports.txt] w]
+report_port_figures $channel
+close $channel

@@ -126,6 +126,7 @@ handoff_view_files := lef/btb.lef $(addprefix lib/,$(addsuffix .lib,$(handoff_na
 
 handoff-views: handoff
 	@mkdir -p $(addprefix $(HANDOFF_VIEWS)/,lef lib sdc)
+	rm -f $(addprefix $(HANDOFF_VIEWS)/,lef/*.lef lib/*.lib sdc/*.sdc)
 	for file in $(handoff_view_files); do cp $(HANDOFF_DIR)/$$file $(HANDOFF_VIEWS)/$$file; done
 
 # checksums of the large views, which stay build products

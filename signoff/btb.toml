@@ -134,3 +134,16 @@ reason = "request held stable while the request is asserted; the core loads it o
 scheme = "qualified"
 from = ["u_regs.core_rdata", "u_regs.core_error"]
 reason = "answer held stable while the acknowledge is asserted; the ring node loads it only after its synchronized copy of the acknowledge rises"
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/lef/btb.lef"
+built = "build/btb/handoff/lef/btb.lef"
+
+[[rebuilt]]
+committed = "views/lib/*.lib"
+built = "build/btb/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/sdc/*.sdc"
+built = "build/btb/handoff/sdc/*.sdc"

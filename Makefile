@@ -65,7 +65,7 @@ early: $(netlist)
 # layout
 # flow/layout.mk gives the rules of these stages. It may use netlist,
 # platform, stamps, content_stamp and the variables of tools/tools.mk.
-layout_stages := floorplan place cts route final
+layout_stages := floorplan place cts route eco final
 .PHONY: $(layout_stages)
 -include flow/layout.mk
 ifeq ($(wildcard flow/layout.mk),)

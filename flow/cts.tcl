@@ -27,7 +27,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -apply_ndr root_only
 puts [format "cts: tree built in %d s" [expr {[clock seconds] - $start}]]
 
-# memories onto the nearest leaf of their own clock
+# clock port at the top of a tree net
 proc clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set bterms [$net getBTerms]
@@ -48,74 +48,306 @@ proc clock_root {net} {
   return ""
 }
 
-# Only leaves that drive flip-flops count, since a net into a clock gate is
-# clocked well before the registers.
-set leaves {}
+# timing on the tree's estimate, for the memories' feed and the scan order
+set ::clock_tree_built 1
+read_sdc $sdc_func
+repair_constraints
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} {
+    error "[get_full_name $pin] has no clock arrival"
+  }
+  return $arrival
+}
+
+set flop_arrivals {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $clock_buffers} {
-    continue
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    lappend flop_arrivals [clock_arrival [get_pins [$inst getName]/CLK]]
   }
-  set net [[$inst findITerm Y] getNet]
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+}
+set register_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+puts [format "cts: %d registers, mean clock arrival %.1f ps" [llength $flop_arrivals] $register_mean]
+
+# Each memory gets a buffer of its own beside its pin, fed from the tree net whose arrival
+# comes nearest to the lead the memories need for their hold requirement.
+set feeds {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $clock_buffers} {
+    set output [$inst findITerm Y]
+    set points {}
+    foreach iterm [[$output getNet] getITerms] {
       lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y]
+      lappend points [list $x $y]
     }
-  }
-  if {[llength $sinks] > 0} {
-    lappend leaves [list $net [clock_root $net] $sinks]
+    lappend feeds [list [$output getNet] [clock_root [$output getNet]] \
+      [clock_arrival [get_pins [$inst getName]/Y]] $points]
   }
 }
 
-# Each memory gets a buffer of its own beside its pin, fed from the tree some levels
-# above the leaf nearest to it.
+set macro_target [expr {$register_mean - $macro_clock_lead}]
 foreach iterm [macro_clock_pins] {
   set name [[$iterm getInst] getName]
   set root [dict get $macro_clock_net $name]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_root sinks
-    if {$leaf_root ne $root} {
+  set candidates {}
+  foreach feed $feeds {
+    lassign $feed net feed_root arrival points
+    if {$feed_root ne $root} {
       continue
     }
-    foreach sink $sinks {
-      lassign $sink x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+    set distance -1
+    foreach point $points {
+      lassign $point x y
+      set length [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+      if {$distance < 0 || $length < $distance} {
+        set distance $length
+        set tap $point
       }
     }
+    set estimate [expr {$arrival + $macro_feed_delay + $macro_feed_delay_per_um * $distance}]
+    set cost [expr {abs($estimate - $macro_target) + 1000 * ($distance > $macro_feed_radius)}]
+    lappend candidates [list $cost $net $distance $tap]
   }
-  if {$best eq ""} {
-    error "no leaf of $root for $name"
+  if {[llength $candidates] == 0} {
+    error "no tree net of $root for $name"
   }
-  set feed $best
-  for {set level 0} {$level < $macro_clock_lead} {incr level} {
-    foreach driver [$feed getITerms] {
-      if {[$driver isOutputSignal]} {
-        set above [[[$driver getInst] findITerm A] getNet]
-      }
+  set candidates [lsort -real -index 0 $candidates]
+
+  lassign [lindex $candidates 0] cost net distance tap
+  $iterm connect $net
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
+    -location [list [um [lindex $tap 0]] [um [lindex $tap 1]]] -buffer_name clkbuf_macro -net_name clknet_macro
+  set buffer_input ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set buffer_input [[$pin getInst] findITerm A]
     }
-    if {[llength [$above getBTerms]] > 0} {
+  }
+
+  # The buffer sits at the tree net and drives the wire to the memory, so that the tree sees
+  # one more input pin and no more wire. The best few candidates are timed on the placement.
+  set buffer [$buffer_input getInst]
+  set best ""
+  foreach candidate [lrange $candidates 0 [expr {$macro_feed_tries - 1}]] {
+    lassign $candidate cost net distance tap
+    $buffer_input disconnect
+    $buffer_input connect $net
+    $buffer setLocation {*}$tap
+    estimate_parasitics -placement
+    set error [expr {abs($register_mean - [clock_arrival [get_pins $name/clk]] - $macro_clock_lead)}]
+    puts [format "cts:   try %s %.1f um, lead %.1f ps" [$net getName] $distance [expr {$register_mean - [clock_arrival [get_pins $name/clk]]}]]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $distance $tap]
+    }
+    if {$error < $macro_feed_tolerance} {
       break
     }
-    set feed $above
   }
-  $iterm connect $feed
-  set macro_box [[$iterm getInst] getBBox]
-  if {[um $pin_x] > [um [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]} {
-    set buffer_x [expr {[um [$macro_box xMax]] + 1.0}]
+  lassign $best error net distance tap
+  $buffer_input disconnect
+  $buffer_input connect $net
+  $buffer setLocation {*}$tap
+  puts [format "cts: %s fed from %s, %.1f um away" $name [$net getName] $distance]
+}
+estimate_parasitics -placement
+foreach iterm [macro_clock_pins] {
+  set name [[$iterm getInst] getName]
+  puts [format "cts: %s clocked %.1f ps before the registers' mean" $name \
+    [expr {$register_mean - [clock_arrival [get_pins $name/clk]]}]]
+}
+
+# held words later
+# The words held beside each memory for its write are clocked by a gate of their own. Where the
+# memory's lead does not cover its hold requirement at FF, that gate's branch is delayed by a
+# clock buffer at its output, which moves only the held words.
+proc clock_gate_of {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      return [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name $cell]/A]]
+  }
+  return ""
+}
+
+proc write_data_hold {} {
+  global macro_masters
+  set worst [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "name =~ wd_in*"] -corner FF] {
+    set start [get_full_name [get_property $path startpoint]]
+    regsub {/[^/]*$} $start {} flop
+    set gate [clock_gate_of [get_pins $flop/CLK]]
+    if {$gate eq ""} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {![dict exists $worst $gate] || $slack < [dict get $worst $gate]} {
+      dict set worst $gate $slack
+    }
+  }
+  return $worst
+}
+
+for {set round 0} {$round < $held_clock_buffers} {incr round} {
+  set late 0
+  dict for {gate slack} [write_data_hold] {
+    if {$slack >= $held_clock_target} {
+      continue
+    }
+    insert_buffer -buffer_cell $macro_clock_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \
+      -buffer_name clkbuf_held -net_name clknet_held
+    puts [format "cts: %s delayed by a buffer, write data hold was %.1f ps at FF" $gate $slack]
+    incr late
+  }
+  if {$late == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {gate slack} [write_data_hold] {
+  puts [format "cts: %s write data hold %.1f ps at FF" $gate $slack]
+}
+
+# scan order against the tree
+# Each chain keeps its flops, but visits them by clock net from the latest arrival to the
+# earliest, so that a shift path never ends on a flop clocked later than the one that
+# launches it. Within a net the order is by distance.
+# flop or port behind a scan input, through buffers
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list flop $inst]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+
+set scan_heads [dict create]
+set scan_next [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [scan_source [$inst findITerm SI]] kind source
+  if {$kind eq "port"} {
+    dict set scan_heads $source $inst
+  } elseif {$kind eq "flop"} {
+    dict set scan_next [$source getName] $inst
   } else {
-    set buffer_x [expr {[um [$macro_box xMin]] - 2.0}]
+    error "scan input of [$inst getName] comes from neither a port nor a flop"
   }
-  set buffer_y [expr {min([um $pin_y], [um [[$block getCoreArea] yMax]] - 1.0)}]
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
-    -location [list $buffer_x $buffer_y] -buffer_name clkbuf_macro -net_name clknet_macro
-  puts [format "cts: %s fed from %s, %.1f um from its nearest register" $name [$feed getName] [um $best_distance]]
+}
+
+proc scan_chain {index} {
+  global scan_heads scan_next
+  set flop [dict get $scan_heads "scan_in\[$index\]"]
+  set chain {}
+  while {1} {
+    lappend chain $flop
+    if {![dict exists $scan_next [$flop getName]]} {
+      break
+    }
+    set flop [dict get $scan_next [$flop getName]]
+  }
+  return $chain
+}
+
+proc nearest_order {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    set x [[$flop getBBox] xMin]
+    set y [[$flop getBBox] yMin]
+  }
+  return $order
+}
+
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+set chain_total [expr {$scan_core_chains + 1}]
+for {set index 0} {$index < $chain_total} {incr index} {
+  set chain [scan_chain $index]
+  if {[llength $chain] == 0} {
+    error "scan chain $index has no flops"
+  }
+
+  # the tail was chosen at stitching so that no synchronizer feeds scan_out
+  set tail [lindex $chain end]
+  set groups [dict create]
+  foreach flop [lrange $chain 0 end-1] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ranked {}
+  dict for {net members} $groups {
+    set arrivals {}
+    foreach flop $members {
+      lappend arrivals [clock_arrival [get_pins [$flop getName]/CLK]]
+    }
+    lappend ranked [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $members]
+  }
+
+  set order {}
+  set x [[[lindex $chain 0] getBBox] xMin]
+  set y [[[lindex $chain 0] getBBox] yMin]
+  foreach group [lsort -real -decreasing -index 0 $ranked] {
+    set members [nearest_order [lindex $group 1] $x $y]
+    lappend order {*}$members
+    set x [[[lindex $members end] getBBox] xMin]
+    set y [[[lindex $members end] getBBox] yMin]
+  }
+  lappend order $tail
+
+  set previous_net [[[lindex $chain 0] findITerm SI] getNet]
+  foreach flop $chain {
+    [$flop findITerm SI] disconnect
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous_net
+    set previous_net [[$flop findITerm QN] getNet]
+  }
+  puts [format "cts: scan chain %2d reordered, %d flops on %d clock nets" $index [llength $order] [llength $ranked]]
 }
 
 set_dont_use $clock_buffers
@@ -134,6 +366,26 @@ if {$ring_driven > 0} {
     -buffer_name ring_clk_root -net_name ring_clk_tree
   puts "cts: $scan_ring_clock buffered by hand, $ring_driven registers"
 }
+
+# buffers that served only the old scan order
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr unloaded
+      set removed 1
+    }
+  }
+}
+puts "cts: $unloaded buffers without loads removed"
 
 # constraints behind the tree
 set ::clock_tree_built 1
@@ -158,7 +410,7 @@ repair_design
 repair_timing -setup
 set before_hold [buffer_count]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $hold_cells
 puts [format "cts: %d hold buffers, repairs took %d s" [expr {[buffer_count] - $before_hold}] \
   [expr {[clock seconds] - $start}]]

@@ -6,7 +6,7 @@ LAYOUT_ENV = NETLIST=$(LAYOUT_NETLIST) SDC_FUNC=$(LAYOUT_SDC) LAYOUT_DIR=$(LAYOU
   PLATFORM_DIR=$(wildcard $(LAYOUT_PLATFORM))
 LAYOUT_SETTINGS = flow/settings.tcl
 
-.PHONY: floorplan place ci-place place-picture
+.PHONY: floorplan place ci-place place-picture eco
 
 floorplan: $(LAYOUT_DIR)/floorplan/btb.odb
 place: $(LAYOUT_DIR)/place/btb.odb $(LAYOUT_DIR)/reports/place.txt
@@ -65,7 +65,18 @@ $(eval $(call layout_stage,route,route,cts))
 
 route: $(LAYOUT_DIR)/route/btb.odb
 
-$(eval $(call layout_stage,final,final,route))
+# post-route repair and changes on the extracted routes
+# ECO_CHANGES names Tcl files of edits that the stage applies before its repair.
+ECO_CHANGES ?=
+$(eval $(call content_stamp,eco,flow/eco.tcl $(layout_inputs) $(LAYOUT_DIR)/route/btb.odb $(ECO_CHANGES),$(LAYOUT_DIR)/route/btb.odb))
+
+$(LAYOUT_DIR)/eco/btb.odb: $(stamps)/eco.sum
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) ECO_CHANGES="$(ECO_CHANGES)" $(PNR_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+eco: $(LAYOUT_DIR)/eco/btb.odb
+
+$(eval $(call layout_stage,final,final,eco))
 
 $(LAYOUT_DIR)/final/btb.def: $(LAYOUT_DIR)/final/btb.odb
 
@@ -86,3 +97,10 @@ final-report: $(LAYOUT_DIR)/reports/final.txt
 $(LAYOUT_DIR)/reports/final.txt: flow/report.tcl $(LAYOUT_DIR)/final/btb.odb
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) REPORT_STAGE=final $(PNR_RUN) -log $(@D)/final.log flow/report.tcl
+
+# hold cells by the endpoints they delay, and endpoints near the hold margin by class
+.PHONY: hold-report
+hold-report: $(LAYOUT_DIR)/final/btb.odb flow/hold_report.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports
+	$(LAYOUT_ENV) REPORT_STAGE=final $(PNR_RUN) -log $(LAYOUT_DIR)/reports/hold_final.log flow/hold_report.tcl
+	grep '^hold report' $(LAYOUT_DIR)/reports/hold_final.log > $(LAYOUT_DIR)/reports/hold_final.txt

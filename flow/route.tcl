@@ -24,7 +24,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

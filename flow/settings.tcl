@@ -143,13 +143,25 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 50
 set ring_clock_buffer BUFx4_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
-# The memories' own buffer hangs three levels above the nearest leaf, so they are clocked 40 to
-# 70 ps before the registers. That eases their 50 ps hold on some 2,000 inputs (a fifth fewer hold
-# cells) and gives the read path the same time, while their write inputs have slack to spare.
-set macro_clock_lead 3
-# hold is repaired to 15 ps so that detailed routing, which takes 5 to 10 ps of it at the
-# fast corner, leaves a margin
-set hold_margin 15
+# The memories are clocked ahead of the registers by this much at SS (ps), which covers their
+# 50 ps hold requirement on the write data held beside them. Their input paths have over 100 ps
+# of setup slack, and the read paths gain the same time.
+set macro_clock_lead 70
+# The tree net that feeds a memory's own buffer is chosen by its arrival plus an estimate of
+# the buffer and its wire (ps, ps/um), within a radius (um), and the best few are timed.
+set macro_feed_delay 25
+set macro_feed_delay_per_um 0.25
+set macro_feed_radius 150
+set macro_feed_tries 10
+set macro_feed_tolerance 8
+# buffers at most on a held-word gate's output, and the write data hold at FF they aim for (ps)
+set held_clock_buffers 3
+set held_clock_target 12.5
+# Hold is repaired a little at the tree and on the global routes, and to its final margin on
+# the extracted routes, so that no stage pads for what a later one changes.
+set cts_hold_margin 5
+set route_hold_margin 12
+set eco_hold_margin 12
 # delay cells, which the platform's *xp* pattern bars, pad hold with about half the cells that buffers need
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 

@@ -130,7 +130,7 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final
 
-signoff: final
+signoff: final handoff
 	@mkdir -p build/signoff
 	@results=(); failed=0; \
 	signoff run signoff/$(top).toml --out build/signoff/$(top) -j 8 2>&1 | tee build/signoff/$(top).log || true; \

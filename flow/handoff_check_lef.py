@@ -216,7 +216,8 @@ def main():
         if pin["use"] != abstract.get("use", "SIGNAL"):
             misses.append(f"pin {name}: use {abstract.get('use')}, layout {pin['use']}")
         if pin["shapes"] != abstract["shapes"]:
-            misses.append(f"pin {name}: shapes {sorted(abstract['shapes'])}, layout {sorted(pin['shapes'])}")
+            misses.append(f"pin {name}: abstract only {sorted(abstract['shapes'] - pin['shapes'])},"
+                          f" layout only {sorted(pin['shapes'] - abstract['shapes'])}")
         if pin["use"] in ("POWER", "GROUND"):
             continue
         signal_pins += 1

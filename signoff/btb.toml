@@ -147,3 +147,60 @@ built = "build/btb/handoff/lib/*.lib"
 [[rebuilt]]
 committed = "views/sdc/*.sdc"
 built = "build/btb/handoff/sdc/*.sdc"
+
+# own checks, each seen to fail on a damaged input
+[[fault]]
+name = "scan_skip"
+build = "python3 tests/cases/scan_skip.py build/btb/final/btb.v"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/btb/*/btb.odb", "build/btb/final/btb.v"]
+
+[[fault]]
+patch = "tests/cases/clear_active_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "clock_root_flop"
+build = "python3 tests/cases/clock_root_flop.py build/btb/final/btb.def"
+command = "make clock-report"
+says = "over: skew"
+release = true
+needs = ["build/btb/*/btb.odb", "build/btb/final/btb.spef", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name = "slvt_swap"
+build = "python3 tests/cases/slvt_swap.py build/btb/final/btb.def"
+command = "make vt-share"
+says = "limit 32%: FAIL"
+needs = ["build/btb/*/btb.odb"]
+
+[[fault]]
+name = "bank_macro_shift"
+build = "python3 tests/cases/macro_shift.py build/btb/place/btb.def 'gen_bank[2].u_bank.u_mem_high.u_macro'"
+command = "make check-floorplan"
+says = "FAIL  bank 2: channel"
+needs = ["build/btb/*/btb.odb", "build/btb/place/btb.def"]
+
+[[fault]]
+name = "scan_in_move"
+build = "python3 tests/cases/scan_in_move.py build/btb/final/btb.def"
+command = "make check-floorplan-final"
+says = "FAIL  chain 3: scan_in drives one flop"
+needs = ["build/btb/*/btb.odb"]
+
+[[fault]]
+name = "macro_off_grid"
+build = "make -s -f tests/cases/layout.mk macro-off-grid"
+command = "make ci-place"
+says = "is off the track grid"
+needs = ["build/btb/*/btb.odb", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name = "corner_swap"
+build = "make handoff-lib && python3 tests/cases/corner_swap.py"
+command = "make handoff-check"
+says = "btb_func_FF is not faster than btb_func_SS"
+release = true
+needs = ["build/btb/*/btb.odb", "build/btb/final/btb.spef", "build/platform/asap7/lib/NLDM/*"]

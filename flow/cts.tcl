@@ -87,11 +87,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-set macro_target [expr {$register_mean - $macro_clock_lead}]
+# The two memories of a bank face each other across their channel and share one buffer,
+# so that both see the same lead against the held words that they write and read.
+set macro_groups {}
 foreach iterm [macro_clock_pins] {
-  set name [[$iterm getInst] getName]
-  set root [dict get $macro_clock_net $name]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set joined 0
+  for {set index 0} {$index < [llength $macro_groups]} {incr index} {
+    lassign [lindex $macro_groups $index] members group_x group_y
+    if {abs([um [expr {$pin_y - $group_y}]]) < 1.0 && abs([um [expr {$pin_x - $group_x}]]) <= $channel_width + 1.0} {
+      lset macro_groups $index [list [concat $members [list $iterm]] $group_x $group_y]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend macro_groups [list [list $iterm] $pin_x $pin_y]
+  }
+}
+
+proc group_lead {members} {
+  global register_mean
+  set total 0.0
+  foreach iterm $members {
+    set total [expr {$total + $register_mean - [clock_arrival [get_pins [[$iterm getInst] getName]/clk]]}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+
+set macro_target [expr {$register_mean - $macro_clock_lead}]
+foreach group $macro_groups {
+  set members [lindex $group 0]
+  set pin_x 0
+  set pin_y 0
+  set pins {}
+  set names {}
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found x y
+    set pin_x [expr {$pin_x + $x / [llength $members]}]
+    set pin_y [expr {$pin_y + $y / [llength $members]}]
+    lappend names [[$iterm getInst] getName]
+    lappend pins [get_pins [[$iterm getInst] getName]/clk]
+  }
+  set root [dict get $macro_clock_net [lindex $names 0]]
   set candidates {}
   foreach feed $feeds {
     lassign $feed net feed_root arrival points
@@ -112,22 +150,24 @@ foreach iterm [macro_clock_pins] {
     lappend candidates [list $cost $net $distance $tap]
   }
   if {[llength $candidates] == 0} {
-    error "no tree net of $root for $name"
+    error "no tree net of $root for [join $names]"
   }
   set candidates [lsort -real -index 0 $candidates]
 
   lassign [lindex $candidates 0] cost net distance tap
-  $iterm connect $net
-  insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name/clk] \
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  insert_buffer -buffer_cell $macro_clock_buffer -load_pins $pins \
     -location [list [um [lindex $tap 0]] [um [lindex $tap 1]]] -buffer_name clkbuf_macro -net_name clknet_macro
   set buffer_input ""
-  foreach pin [[$iterm getNet] getITerms] {
+  foreach pin [[[lindex $members 0] getNet] getITerms] {
     if {[$pin isOutputSignal]} {
       set buffer_input [[$pin getInst] findITerm A]
     }
   }
 
-  # The buffer sits at the tree net and drives the wire to the memory, so that the tree sees
+  # The buffer sits at the tree net and drives the wire to the memories, so that the tree sees
   # one more input pin and no more wire. The best few candidates are timed on the placement.
   set buffer [$buffer_input getInst]
   set best ""
@@ -137,8 +177,8 @@ foreach iterm [macro_clock_pins] {
     $buffer_input connect $net
     $buffer setLocation {*}$tap
     estimate_parasitics -placement
-    set error [expr {abs($register_mean - [clock_arrival [get_pins $name/clk]] - $macro_clock_lead)}]
-    puts [format "cts:   try %s %.1f um, lead %.1f ps" [$net getName] $distance [expr {$register_mean - [clock_arrival [get_pins $name/clk]]}]]
+    set lead [group_lead $members]
+    set error [expr {abs($lead - $macro_clock_lead)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $distance $tap]
     }
@@ -150,7 +190,7 @@ foreach iterm [macro_clock_pins] {
   $buffer_input disconnect
   $buffer_input connect $net
   $buffer setLocation {*}$tap
-  puts [format "cts: %s fed from %s, %.1f um away" $name [$net getName] $distance]
+  puts [format "cts: %s fed from %s, %.1f um away" [join $names] [$net getName] $distance]
 }
 estimate_parasitics -placement
 foreach iterm [macro_clock_pins] {
@@ -198,10 +238,44 @@ proc write_data_hold {} {
   return $worst
 }
 
+# data pins of the registers behind a clock gate, through the buffers of its branch
+proc gate_data_pins {gate} {
+  set pins {}
+  set nets [list [get_nets -of_objects [get_pins $gate/GCLK]]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend nets [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]
+      } elseif {[regexp {^(SDFH|DFF)} $master]} {
+        lappend pins [get_pins [get_full_name $cell]/D]
+      }
+    }
+  }
+  return $pins
+}
+
+# A later branch also gives the memories' read data less hold into the held words, which
+# binds at SS since the memories' clock-to-output is the same at every corner.
+proc read_data_hold {gate} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to [gate_data_pins $gate] -corner SS] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 for {set round 0} {$round < $held_clock_buffers} {incr round} {
   set late 0
   dict for {gate slack} [write_data_hold] {
     if {$slack >= $held_clock_target} {
+      continue
+    }
+    set read_slack [read_data_hold $gate]
+    if {$read_slack - $held_clock_step < $held_clock_target} {
+      puts [format "cts: %s kept, read data hold %.1f ps at SS" $gate $read_slack]
       continue
     }
     insert_buffer -buffer_cell $macro_clock_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \
@@ -215,7 +289,7 @@ for {set round 0} {$round < $held_clock_buffers} {incr round} {
   estimate_parasitics -placement
 }
 dict for {gate slack} [write_data_hold] {
-  puts [format "cts: %s write data hold %.1f ps at FF" $gate $slack]
+  puts [format "cts: %s write data hold %.1f ps at FF, read data hold %.1f ps at SS" $gate $slack [read_data_hold $gate]]
 }
 
 # scan order against the tree

@@ -49,6 +49,19 @@ set pins_before [net_pins]
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corners "eco before repair"
+set report [open [file join $report_dir eco.txt] w]
+proc report_slack {report label} {
+  global repair_corners
+  foreach corner $repair_corners {
+    set scene [lindex [get_scenes $corner] 0]
+    puts $report [format "%s %s setup %.1f ps, hold %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts $report [format "%s failing endpoints setup %d, hold %d" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+puts $report "changes [expr {[llength $changes] ? $changes : "none"}]"
+report_slack $report before
 
 # repair on the extracted routes
 set start [clock seconds]
@@ -118,10 +131,15 @@ set start [clock seconds]
 detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
 puts [format "eco: detailed route took %d s" [expr {[clock seconds] - $start}]]
 set drc_report [open [file join $report_dir eco_drc.rpt]]
-puts "eco: [regexp -all {violation type} [read $drc_report]] violations after detailed route"
+set violations [regexp -all {violation type} [read $drc_report]]
 close $drc_report
+puts "eco: $violations violations after detailed route"
+puts $report [format "cells added %d, changed %d, removed %d, nets rerouted %d" $added $changed $removed $rerouted]
+puts $report "router violations $violations"
 
 save_stage eco 1
 
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 report_corners "eco after repair"
+report_slack $report after
+close $report

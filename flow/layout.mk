@@ -104,3 +104,8 @@ hold-report: $(LAYOUT_DIR)/final/btb.odb flow/hold_report.tcl
 	@mkdir -p $(LAYOUT_DIR)/reports
 	$(LAYOUT_ENV) REPORT_STAGE=final $(PNR_RUN) -log $(LAYOUT_DIR)/reports/hold_final.log flow/hold_report.tcl
 	grep '^hold report' $(LAYOUT_DIR)/reports/hold_final.log > $(LAYOUT_DIR)/reports/hold_final.txt
+
+# the ECO stage's report: timing met at both corners after the repair, no router marker
+.PHONY: check-eco
+check-eco: $(LAYOUT_DIR)/eco/btb.odb
+	python3 flow/check_eco.py $(LAYOUT_DIR)/reports/eco.txt

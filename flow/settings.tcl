@@ -87,7 +87,7 @@ set die_margin 2.16
 set channel_width 15.0
 # macros back to back keep the wide-metal spacing between their M4 obstructions
 set macro_spacing 0.1
-set macro_halo_x 0.5
+set macro_halo_x 2.0
 set macro_halo_y 1.08
 set pin_layer_horizontal M4
 set pin_layer_vertical M3
@@ -154,9 +154,11 @@ set macro_feed_delay_per_um 0.25
 set macro_feed_radius 150
 set macro_feed_tries 10
 set macro_feed_tolerance 8
-# buffers at most on a held-word gate's output, and the write data hold at FF they aim for (ps)
-set held_clock_buffers 3
+# buffers at most on a held-word gate's output, the write data hold at FF that they aim
+# for, and the delay of one at SS, which the read data hold into the held words must keep (ps)
+set held_clock_buffers 6
 set held_clock_target 12.5
+set held_clock_step 16
 # Hold is repaired a little at the tree and on the global routes, and to its final margin on
 # the extracted routes, so that no stage pads for what a later one changes.
 set cts_hold_margin 5

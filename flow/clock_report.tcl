@@ -6,36 +6,50 @@ file mkdir $report_dir
 # Each mode and corner is measured in a session of its own, as sign-off does, because
 # a mode's constraints cannot be taken back and several corners in one session mix latencies.
 if {![info exists ::env(CLOCK_SCENE)]} {
-  set sessions {}
-  foreach mode $clock_report_modes {
-    foreach corner $clock_report_corners {
-      set log [file join $report_dir $mode.$corner.log]
-      set ::env(CLOCK_SCENE) "$mode $corner"
-      lappend sessions $log [open "|[list [info nameofexecutable] -exit -no_splash [info script]] >& $log" w]
-    }
-  }
-  unset ::env(CLOCK_SCENE)
-
-  set rows {}
-  set failed 0
-  foreach {log channel} $sessions {
+  proc finish_session {log channel} {
+    global rows memory_rows failed
     if {[catch {close $channel}]} {
       puts "clock report: session failed, see $log"
       set failed 1
     }
-    set text [read [set file [open $log]]]
+    set file [open $log]
+    set text [read $file]
     close $file
     set found 0
     foreach line [split $text \n] {
       if {[string match "clock_figures *" $line]} {
         lappend rows [lrange $line 1 end]
         set found 1
+      } elseif {[string match "memory_figures *" $line]} {
+        lappend memory_rows [lrange $line 1 end]
       }
     }
     if {!$found} {
       puts "clock report: no figures in $log"
       set failed 1
     }
+  }
+
+  # sessions, a few at a time
+  set rows {}
+  set memory_rows {}
+  set failed 0
+  set jobs [setting CLOCK_REPORT_JOBS 3]
+  set running {}
+  foreach mode $clock_report_modes {
+    foreach corner $clock_report_corners {
+      if {[llength $running] >= 2 * $jobs} {
+        set running [lassign $running log channel]
+        finish_session $log $channel
+      }
+      set log [file join $report_dir $mode.$corner.log]
+      set ::env(CLOCK_SCENE) "$mode $corner"
+      lappend running $log [open "|[list [info nameofexecutable] -exit -no_splash [info script]] >& $log" w]
+    }
+  }
+  unset ::env(CLOCK_SCENE)
+  foreach {log channel} $running {
+    finish_session $log $channel
   }
 
   set table [open [file join $report_dir clocks.txt] w]
@@ -55,7 +69,9 @@ if {![info exists ::env(CLOCK_SCENE)]} {
     if {$skew > $skew_limit} {
       lappend over skew
     }
-    if {$port_count > 0 && $port_offset > $port_register_window} {
+    if {$port_count == 0} {
+      lappend over "no port registers"
+    } elseif {$port_offset > $port_register_window} {
       lappend over "port offset"
     }
     if {[llength $over] > 0} {
@@ -75,6 +91,57 @@ if {![info exists ::env(CLOCK_SCENE)]} {
       $insertion_limit $skew_limit $port_register_window]
   }
   close $table
+
+  # memory clock pins against the register mean of clk, one column a corner
+  set offsets {}
+  set means {}
+  set instances {}
+  foreach row $memory_rows {
+    lassign $row mode corner instance arrival mean
+    if {[string is double -strict $arrival]} {
+      dict set offsets $mode $instance $corner [format %.1f [expr {$arrival - $mean}]]
+    } else {
+      dict set offsets $mode $instance $corner $arrival
+      set failed 1
+    }
+    dict set means $mode $corner [format %.1f $mean]
+    if {$instance ni $instances} {
+      lappend instances $instance
+    }
+  }
+  set table [open [file join $report_dir memories.txt] w]
+  foreach mode $clock_report_modes {
+    set line [format "%-44s" "$mode: memory clock from the register mean"]
+    foreach corner $clock_report_corners {
+      append line [format " %7s" $corner]
+    }
+    set lines [list $line]
+    foreach instance [lsort -dictionary $instances] {
+      set line [format "%-44s" $instance]
+      foreach corner $clock_report_corners {
+        if {[dict exists $offsets $mode $instance $corner]} {
+          append line [format " %7s" [dict get $offsets $mode $instance $corner]]
+        } else {
+          append line [format " %7s" -]
+          set failed 1
+        }
+      }
+      lappend lines $line
+    }
+    set line [format "%-44s" "register mean of clk"]
+    foreach corner $clock_report_corners {
+      append line [format " %7s" [expr {[dict exists $means $mode $corner] ? [dict get $means $mode $corner] : "-"}]]
+    }
+    lappend lines $line
+    foreach channel [list stdout $table] {
+      puts $channel [join $lines \n]
+    }
+  }
+  close $table
+  if {[llength $instances] == 0} {
+    puts "clock report: no memory clock pins measured"
+    set failed 1
+  }
   exit $failed
 }
 
@@ -92,51 +159,55 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_enable]
 }
 
-# registers on the fetch, prediction and update ports
-# A path that ends at a clock gate's enable counts for every register behind that gate.
-proc gated_registers {gate} {
-  set found {}
-  set pins [get_pins -of_objects $gate -filter "direction == output"]
-  while {[llength $pins] > 0} {
-    set pins [lassign $pins pin]
-    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-      set cell [get_cells -of_objects $load]
-      if {[string match BUF* [get_property $cell ref_name]]} {
-        lappend pins {*}[get_pins -of_objects $cell -filter "direction == output"]
-      } else {
-        lappend found [get_full_name $cell]
-      }
-    }
+# registers one stage from a port
+# Only paths launched by a clock count, so the reset synchronizers, whose ports
+# are bounded without one, are left out as in sign-off. A clock gate whose enable
+# is on a port path is listed with its own arrival, and the registers behind it
+# count only when a port path of their own ends at them, as in sign-off.
+proc path_clock {path side} {
+  set clock [get_property $path ${side}_clock]
+  if {$clock eq "" || $clock eq "NULL"} {
+    return ""
   }
-  return $found
+  return [get_name $clock]
 }
 
 set port_registers {}
-set inputs [get_ports -filter "direction == input" {fetch_* upd_*}]
-foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+set port_gates {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
+  if {[get_property $pin is_port] || [path_clock $path startpoint] eq ""} {
     continue
   }
   set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  set source "from [get_full_name [get_property $path startpoint]]"
   if {[string match ICG* [get_property $cell ref_name]]} {
-    foreach name [gated_registers $cell] {
-      dict set port_registers $name 1
-    }
+    dict set port_gates $name [list $cell [path_clock $path endpoint] $source]
   } else {
-    dict set port_registers [get_full_name $cell] 1
+    dict set port_registers $name $source
   }
 }
-set outputs [get_ports -filter "direction == output" {fetch_* pred_* upd_*}]
-foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 -endpoint_path_count 100000] {
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1000000 -unique_paths_to_endpoint] {
   set pin [get_property $path startpoint]
   if {![get_property $pin is_port]} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] "to [get_full_name [get_property $path endpoint]]"
   }
 }
 
 # Latency is taken midway between the early and the late arrival of the rising edge.
 # Memories and clock gates are no registers of the tree.
+proc clock_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set listing [open [file join $report_dir port_registers.$mode.$corner.txt] w]
+set means {}
 foreach clock {clk ring_clk} {
   set latencies {}
   set unclocked 0
@@ -146,16 +217,16 @@ foreach clock {clk ring_clk} {
     if {$master in $macro_masters || [string match ICG* $master]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
       incr unclocked
       continue
     }
-    dict set latencies [get_full_name $cell] [expr {($early + $late) / 2.0}]
+    dict set latencies [get_full_name $cell] $arrival
   }
   set values [dict values $latencies]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set means $clock $mean
   set insertion [tcl::mathfunc::max {*}$values]
   set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
   set port_count 0
@@ -164,6 +235,7 @@ foreach clock {clk ring_clk} {
   dict for {name latency} $latencies {
     if {[dict exists $port_registers $name]} {
       incr port_count
+      puts $listing [format "%-9s %8.1f %-60s %s" $clock [expr {$latency - $mean}] $name [dict get $port_registers $name]]
       if {abs($latency - $mean) > $port_offset} {
         set port_offset [expr {abs($latency - $mean)}]
         set worst $name
@@ -172,4 +244,29 @@ foreach clock {clk ring_clk} {
   }
   puts "clock_figures $mode $corner $clock [llength $values] $insertion $skew $port_count $port_offset $unclocked"
   puts [format "%s: mean %.1f ps, worst port register %s" $clock $mean $worst]
+}
+dict for {name entry} $port_gates {
+  lassign $entry cell clock source
+  set arrival [clock_arrival [get_pins -of_objects $cell -filter "name == CLK"]]
+  if {$arrival eq "" || ![dict exists $means $clock]} {
+    set arrival unclocked
+  } else {
+    set arrival [format %.1f [expr {$arrival - [dict get $means $clock]}]]
+  }
+  puts $listing [format "%-9s %8s %-60s %s, clock gate, not counted" $clock $arrival $name $source]
+}
+close $listing
+
+# memory clock pins
+# The memories hang above the leaf level on purpose, so their early arrival is
+# reported against the register mean and not judged by the skew limit.
+foreach master $macro_masters {
+  foreach cell [get_cells -filter "ref_name == $master" *] {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    set arrival unclocked
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_name $clock}] && [clock_arrival $pin] ne ""} {
+      set arrival [clock_arrival $pin]
+    }
+    puts "memory_figures $mode $corner [get_full_name $cell] $arrival [dict get $means clk]"
+  }
 }

@@ -184,13 +184,53 @@ separate macro tree. ``ring_clk`` has a tree of its own. After the tree the
 constraints are read again, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired at the slow and fast corners.
 
-============================== ======= =============================
-Item                           Limit   Plan
-============================== ======= =============================
-Insertion delay                350 ps  300 ps
-Skew                           80 ps   as the tree builder gives it
-Port registers from the mean   45 ps   sign-off allows 55 ps
-============================== ======= =============================
+The memories are clocked ahead of the registers on purpose. The lead eases
+their 50 ps hold requirement on some 2,000 inputs and gives the read path the
+same time, so it is designed skew and is not held to the skew limit. The port
+registers are the registers at the far end of a timed path from an input or to
+an output, as sign-off counts them. Reset synchronizers, whose ports have no
+launching clock, and clock gates on port paths are not among them.
+
+The measured columns below are in ps, from the clock report (``make
+clock-report``, script at commit 8be69f8) on the final layout of commit 4a600f2.
+The shift mode gives the same figures. A memory's figure is its clock arrival
+less the mean arrival of the ``clk`` registers, so a negative figure is a lead.
+The memory rows follow the report's memory table line for line.
+
+========================================= ====== ======================== ====== ====== ======
+Item                                      Limit  Plan                     SS     TT     FF
+========================================= ====== ======================== ====== ====== ======
+Insertion delay of ``clk``                350 ps 300 ps                   277.9  220.5  191.6
+Skew of ``clk``                           80 ps  as the tree builder      36.3   32.5   32.2
+                                                 gives it
+Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      16.0   11.6   13.7
+                                                 shift, sign-off allows
+                                                 55 ps
+Port registers of ``ring_clk``            45 ps  62 in func, 63 in shift, 1.5    2.7    3.5
+from the mean                                    sign-off allows 500 ps
+Mean register arrival of ``clk``                                          254.0  198.7  170.3
+Memory clocks from the register mean      none   40 to 70 ps early
+``gen_bank[0].u_bank.u_mem_high.u_macro``                                 -49.3  -34.4  -26.4
+``gen_bank[0].u_bank.u_mem_low.u_macro``                                  -49.6  -34.7  -26.6
+``gen_bank[1].u_bank.u_mem_high.u_macro``                                 -29.4  -15.9  -8.5
+``gen_bank[1].u_bank.u_mem_low.u_macro``                                  -30.0  -16.5  -9.0
+``gen_bank[2].u_bank.u_mem_high.u_macro``                                 -20.9  -9.3   -2.3
+``gen_bank[2].u_bank.u_mem_low.u_macro``                                  -20.7  -9.2   -2.1
+``gen_bank[3].u_bank.u_mem_high.u_macro``                                 -24.0  -12.4  -5.5
+``gen_bank[3].u_bank.u_mem_low.u_macro``                                  -24.0  -12.4  -5.5
+``gen_bank[4].u_bank.u_mem_high.u_macro``                                 -61.4  -45.2  -36.6
+``gen_bank[4].u_bank.u_mem_low.u_macro``                                  -59.3  -43.0  -34.5
+``gen_bank[5].u_bank.u_mem_high.u_macro``                                 -42.9  -31.3  -24.9
+``gen_bank[5].u_bank.u_mem_low.u_macro``                                  -68.8  -52.9  -44.6
+``gen_bank[6].u_bank.u_mem_high.u_macro``                                 -48.4  -37.2  -30.9
+``gen_bank[6].u_bank.u_mem_low.u_macro``                                  -45.2  -33.7  -27.3
+``gen_bank[7].u_bank.u_mem_high.u_macro``                                 -48.1  -36.8  -30.3
+``gen_bank[7].u_bank.u_mem_low.u_macro``                                  -48.5  -37.4  -31.0
+``u_update.u_plru.u_macro``                                               -57.4  -41.2  -32.5
+========================================= ====== ======================== ====== ====== ======
+
+On this layout banks 1 to 3 lead by only 21 to 30 ps at SS and 2 to 9 ps at FF,
+short of the planned 40 ps.
 
 Budgets
 -------

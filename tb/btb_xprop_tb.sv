@@ -98,6 +98,18 @@ module btb_xprop_tb;
               dut.u_lookup.compare_valid, dut.u_lookup.select_valid, dut.u_lookup.target_valid});
         known("bank 0 flags", {dut.gen_bank[0].u_bank.compare_valid, dut.gen_bank[0].u_bank.result_hit,
               dut.gen_bank[0].u_bank.update_read, dut.gen_bank[0].u_bank.update_match_ways});
+        known("bank 1 flags", {dut.gen_bank[1].u_bank.compare_valid, dut.gen_bank[1].u_bank.result_hit,
+              dut.gen_bank[1].u_bank.update_read, dut.gen_bank[1].u_bank.update_match_ways});
+        known("bank 2 flags", {dut.gen_bank[2].u_bank.compare_valid, dut.gen_bank[2].u_bank.result_hit,
+              dut.gen_bank[2].u_bank.update_read, dut.gen_bank[2].u_bank.update_match_ways});
+        known("bank 3 flags", {dut.gen_bank[3].u_bank.compare_valid, dut.gen_bank[3].u_bank.result_hit,
+              dut.gen_bank[3].u_bank.update_read, dut.gen_bank[3].u_bank.update_match_ways});
+        known("bank 4 flags", {dut.gen_bank[4].u_bank.compare_valid, dut.gen_bank[4].u_bank.result_hit,
+              dut.gen_bank[4].u_bank.update_read, dut.gen_bank[4].u_bank.update_match_ways});
+        known("bank 5 flags", {dut.gen_bank[5].u_bank.compare_valid, dut.gen_bank[5].u_bank.result_hit,
+              dut.gen_bank[5].u_bank.update_read, dut.gen_bank[5].u_bank.update_match_ways});
+        known("bank 6 flags", {dut.gen_bank[6].u_bank.compare_valid, dut.gen_bank[6].u_bank.result_hit,
+              dut.gen_bank[6].u_bank.update_read, dut.gen_bank[6].u_bank.update_match_ways});
         known("bank 7 flags", {dut.gen_bank[7].u_bank.compare_valid, dut.gen_bank[7].u_bank.result_hit,
               dut.gen_bank[7].u_bank.update_read, dut.gen_bank[7].u_bank.update_match_ways});
         known("prediction registers", {dut.u_select.target_hit, dut.u_target.pred_valid, dut.u_target.pred_hit,
@@ -112,7 +124,7 @@ module btb_xprop_tb;
         known("queue state", {dut.u_update.u_queue.input_valid, dut.u_update.u_queue.write_pointer,
               dut.u_update.u_queue.read_pointer, dut.u_update.u_queue.occupancy, dut.u_update.u_queue.upd_ready_reg,
               dut.u_update.u_queue.input_data});
-        known("queue entries 0 to 3", {dut.u_update.u_queue.gen_entry[0].data, dut.u_update.u_queue.gen_entry[1].data});
+        known("queue entries 0 and 1", {dut.u_update.u_queue.gen_entry[0].data, dut.u_update.u_queue.gen_entry[1].data});
         known("queue entries 2 and 3", {dut.u_update.u_queue.gen_entry[2].data, dut.u_update.u_queue.gen_entry[3].data});
         known("queue entries 4 and 5", {dut.u_update.u_queue.gen_entry[4].data, dut.u_update.u_queue.gen_entry[5].data});
         known("queue entries 6 and 7", {dut.u_update.u_queue.gen_entry[6].data, dut.u_update.u_queue.gen_entry[7].data});

@@ -7,7 +7,7 @@ file mkdir $report_dir
 # a mode's constraints cannot be taken back and several corners in one session mix latencies.
 if {![info exists ::env(CLOCK_SCENE)]} {
   proc finish_session {log channel} {
-    global rows memory_rows failed
+    global rows memory_rows delayed_rows failed
     if {[catch {close $channel}]} {
       puts "clock report: session failed, see $log"
       set failed 1
@@ -22,6 +22,8 @@ if {![info exists ::env(CLOCK_SCENE)]} {
         set found 1
       } elseif {[string match "memory_figures *" $line]} {
         lappend memory_rows [lrange $line 1 end]
+      } elseif {[string match "delayed_figures *" $line]} {
+        lappend delayed_rows [lrange $line 1 end]
       }
     }
     if {!$found} {
@@ -33,6 +35,7 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   # sessions, a few at a time
   set rows {}
   set memory_rows {}
+  set delayed_rows {}
   set failed 0
   set jobs [setting CLOCK_REPORT_JOBS 3]
   set running {}
@@ -89,6 +92,13 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   foreach channel [list stdout $table] {
     puts $channel [format "limits: insertion %d ps, skew %d ps, port registers within %d ps of the mean" \
       $insertion_limit $skew_limit $port_register_window]
+  }
+  foreach row $delayed_rows {
+    lassign $row mode corner clock count low high
+    foreach channel [list stdout $table] {
+      puts $channel [format "%-6s %-6s %-9s %9d held-word registers clocked %.1f to %.1f ps from the mean, not in insertion or skew" \
+        $mode $corner $clock $count $low $high]
+    }
   }
   close $table
 
@@ -206,6 +216,26 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Registers behind the delay buffers of the held words are clocked late on purpose, so
+# they are reported against the register mean and kept out of insertion and skew.
+set delayed [dict create]
+set nets {}
+foreach cell [get_cells -quiet clkbuf_held*] {
+  lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[get_property $pin is_clock]} {
+      dict set delayed [get_full_name $cell] 1
+    }
+  }
+}
+
 set listing [open [file join $report_dir port_registers.$mode.$corner.txt] w]
 set means {}
 foreach clock {clk ring_clk} {
@@ -227,8 +257,21 @@ foreach clock {clk ring_clk} {
   set values [dict values $latencies]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set means $clock $mean
-  set insertion [tcl::mathfunc::max {*}$values]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
+  set tree {}
+  set late {}
+  dict for {name latency} $latencies {
+    if {[dict exists $delayed $name]} {
+      lappend late [expr {$latency - $mean}]
+    } else {
+      lappend tree $latency
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}$tree]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$tree]}]
+  if {[llength $late] > 0} {
+    puts [format "delayed_figures %s %s %s %d %.1f %.1f" $mode $corner $clock [llength $late] \
+      [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  }
   set port_count 0
   set port_offset 0.0
   set worst ""

@@ -389,9 +389,31 @@ for {set index 0} {$index < $chain_total} {incr index} {
 
   # the tail was chosen at stitching so that no synchronizer feeds scan_out
   set tail [lindex $chain end]
+
+  # The head takes scan_in, so it is a port register and must be clocked near the mean. The
+  # shift path from it to the latest flop is the chain's one hold risk.
+  set reference $register_mean
+  if {$index >= $scan_core_chains} {
+    set arrivals {}
+    foreach flop $chain {
+      lappend arrivals [clock_arrival [get_pins [$flop getName]/CLK]]
+    }
+    set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  set head ""
+  foreach flop [lrange $chain 0 end-1] {
+    set offset [expr {abs([clock_arrival [get_pins [$flop getName]/CLK]] - $reference)}]
+    if {$head eq "" || $offset < $head_offset} {
+      set head $flop
+      set head_offset $offset
+    }
+  }
+
   set groups [dict create]
   foreach flop [lrange $chain 0 end-1] {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    if {$flop ne $head} {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
   }
   set ranked {}
   dict for {net members} $groups {
@@ -402,9 +424,9 @@ for {set index 0} {$index < $chain_total} {incr index} {
     lappend ranked [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $members]
   }
 
-  set order {}
-  set x [[[lindex $chain 0] getBBox] xMin]
-  set y [[[lindex $chain 0] getBBox] yMin]
+  set order [list $head]
+  set x [[$head getBBox] xMin]
+  set y [[$head getBBox] yMin]
   foreach group [lsort -real -decreasing -index 0 $ranked] {
     set members [nearest_order [lindex $group 1] $x $y]
     lappend order {*}$members

@@ -204,3 +204,10 @@ command = "make handoff-check"
 says = "btb_func_FF is not faster than btb_func_SS"
 release = true
 needs = ["build/btb/*/btb.odb", "build/btb/final/btb.spef", "build/platform/asap7/lib/NLDM/*"]
+
+[[fault]]
+name = "eco_router_marker"
+build = "python3 tests/cases/eco_router_marker.py build/btb/reports/eco.txt"
+command = "make check-eco"
+says = "router violations after the repair"
+needs = ["build/btb/*/btb.odb"]

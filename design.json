@@ -40,7 +40,8 @@
       "+test=clear",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_transfer",
-      "+test=ring"
+      "+test=ring",
+      "+test=saturate"
     ]
   },
   "spec": "doc/interface.rst",

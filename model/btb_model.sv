@@ -62,6 +62,11 @@ package btb_model_pkg;
     int unsigned reclaims;
     int unsigned last_seq;
 
+    // which way the last update wrote (even with the same content), and whether it was a use of a way; they give the
+    // macro accesses of its write (doc/memory_map.rst, Macro accesses)
+    logic [7:0]  last_changed;
+    bit          last_use;
+
     function new(int region_entries);
       regions = region_entries;
       tag_bits = (region_entries > 64) ? 8 : 9;
@@ -286,6 +291,12 @@ package btb_model_pkg;
         end
       end
 
+      last_changed = '0;
+      if (outcome == OUTCOME_INVALIDATED || outcome == OUTCOME_LOST_REGION)
+        last_changed[hit_way] = 1;
+      else if (outcome == OUTCOME_OVERWRITTEN || outcome == OUTCOME_INSTALLED)
+        last_changed[w] = 1;
+      last_use = (outcome == OUTCOME_OVERWRITTEN || outcome == OUTCOME_INSTALLED);
       history[s].push_back(v);
       return outcome;
     endfunction

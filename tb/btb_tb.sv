@@ -52,7 +52,13 @@ module btb_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+  // Signoff builds the bench with no define, so the design keeps its own parameters there;
+  // make bench-configs (tb/bench.mk) builds it at each allowed REGION_ENTRIES value.
+`ifdef BENCH_REGION_ENTRIES
+  btb #(.REGION_ENTRIES(`BENCH_REGION_ENTRIES)) dut (
+`else
   btb dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .fetch_valid   (fetch_valid),
@@ -205,6 +211,19 @@ module btb_tb;
   lookup_rec pending_lookups[$];
   int unsigned seen_floor[2048];
 
+  // A prediction that could only come from the version of its set after update k shows that
+  // update k was visible in the cycle that lookup read the array. Updates are processed one at
+  // a time in the order accepted, so every update up to k was visible then too, to lookups of
+  // every set accepted after that one.
+  typedef struct {
+    int unsigned accept;
+    int unsigned seq;
+  } proof_t;
+
+  proof_t      proofs[$];
+  int unsigned proofs_made = 0;
+  int unsigned exact_predictions = 0;
+
   // updates in flight
 
   typedef struct {
@@ -228,6 +247,7 @@ module btb_tb;
   int unsigned accepted_since_reset = 0;
   bit          timed_floor_enable = 1;
   bit          lenient_lookups = 0;
+  bit          auto_finish_reclaim = 0;
 
   int unsigned lookups_accepted = 0;
   int unsigned predictions_seen = 0;
@@ -241,6 +261,8 @@ module btb_tb;
   int          lookup_bank_history[32];
   int          last_lookup_on_bank[8];
   bit          fetch_ready_last = 1;
+  bit          fetch_ready_before = 1;
+  bit          clear_maybe = 0;
 
   function void raise_floor(int unsigned s);
     if (s > seq_counter)
@@ -259,6 +281,7 @@ module btb_tb;
     update_log.delete();
     unapplied.delete();
     timed.delete();
+    proofs.delete();
   endfunction
 
   // stimulus sources
@@ -397,6 +420,9 @@ module btb_tb;
     branch_t b;
     c = cycle;
     judge = (c >= 3);
+`ifdef BTB_WHITEBOX
+    whitebox_cycle(c);
+`endif
 
     if (c >= trace_from && c <= trace_to)
       $display("trace cycle %0d: fetch %b/%b %h pred %b %b %0d %h upd %b/%b %h %h %b", c, fetch_valid, fetch_ready, fetch_addr,
@@ -496,6 +522,7 @@ module btb_tb;
       if (!core_reset_low)
         accept_update(c, upd_next);
     end
+    fetch_ready_before = fetch_ready_last;
     fetch_ready_last = (fetch_ready === 1'b1);
     if (upd_ready === 1'b1)
       upd_ready_cycles++;
@@ -523,21 +550,34 @@ module btb_tb;
     lookup_bank_history[c % 32] = int'(address[8:6]);
     last_lookup_on_bank[address[8:6]] = c;
     lookups_accepted++;
+`ifdef BTB_WHITEBOX
+    wb_next_lookup = 1;
+    wb_next_bank = int'(address[8:6]);
+    wb_next_row = address[16:9];
+`endif
   endfunction
 
   function void accept_update(int c, branch_t b);
     update_log_t entry;
+    bit reclaiming;
+    reclaiming = model.reclaim_active;
     seq_counter++;
     accepted_since_reset++;
     accepted_updates.push_back(b);
     if (c >= trace_from && c <= trace_to)
       $display("trace cycle %0d: update %0d accepted: pc %h target %h taken %b", c, seq_counter, b.pc, b.target, b.taken);
     void'(model.update(seq_counter, b.pc, b.target, b.taken));
+    // a reclaim ends when the count of its entry reaches 0, here by an update rather than the walk
+    if (auto_finish_reclaim && model.reclaim_active && model.table_entries[model.reclaim_entry].count == 0)
+      model.finish_reclaim();
     entry.seq = seq_counter;
     entry.cycle = c;
     entry.bank = int'(b.pc[8:6]);
     update_log.push_back(entry);
     unapplied.push_back(entry);
+`ifdef BTB_WHITEBOX
+    whitebox_expect(b, reclaiming);
+`endif
     if (timed_floor_enable && floor_seq == seq_counter - 1)
       timed.push_back(entry);
   endfunction
@@ -550,6 +590,8 @@ module btb_tb;
     lookup_rec rec;
     answer_t seen;
     int found;
+    int allowed;
+    int unsigned shown;
     int s;
     string text;
 
@@ -603,19 +645,38 @@ module btb_tb;
     end
 
     s = int'(rec.address[16:6]);
+    // updates shown visible to a lookup accepted before this one
+    shown = 0;
+    foreach (proofs[j])
+      if (proofs[j].accept < rec.accept && proofs[j].seq > shown)
+        shown = proofs[j].seq;
+    // a version is allowed if no later one was seen on this set, and no update shown visible replaced it
     found = -1;
+    allowed = 0;
     for (int i = 0; i < rec.answers.size(); i++)
-      if (found < 0 && rec.seqs[i] >= seen_floor[s] && rec.answers[i] == seen)
-        found = i;
+      if (rec.seqs[i] >= seen_floor[s] && (i + 1 == rec.answers.size() || rec.seqs[i + 1] > shown)) begin
+        allowed++;
+        if (found < 0 && rec.answers[i] == seen)
+          found = i;
+      end
     if (found < 0) begin
       text = "";
       for (int i = 0; i < rec.answers.size(); i++)
         text = {text, $sformatf(" [after update %0d: %s]", rec.seqs[i], answer_text(rec.answers[i]))};
-      fail($sformatf("lookup of %h accepted in cycle %0d: seen %s, expected one of%s (not before update %0d)",
-                     rec.address, rec.accept, answer_text(seen), text, seen_floor[s]));
+      fail($sformatf("lookup of %h accepted in cycle %0d: seen %s, expected one of%s (not before update %0d, none replaced by update %0d)",
+                     rec.address, rec.accept, answer_text(seen), text, seen_floor[s], shown));
       return;
     end
+    if (allowed == 1)
+      exact_predictions++;
     seen_floor[s] = rec.seqs[found];
+    if (found > 0) begin
+      proofs.push_back('{rec.accept, rec.seqs[found]});
+      proofs_made++;
+      raise_floor(rec.seqs[found]);
+    end
+    while (proofs.size() > 0 && proofs[0].accept + 16 < rec.accept)
+      void'(proofs.pop_front());
     if (seen.hit) begin
       hits_matched++;
       if (rec.answers.size() == 1)
@@ -655,19 +716,40 @@ module btb_tb;
             fail($sformatf("ready in cycle %0d, before the clear started in cycle %0d could end", c, clear_start_cycle));
           core_state = CORE_RUN;
           core_change_time = $realtime;
+`ifdef BTB_WHITEBOX
+          whitebox_clear_done(c);
+`endif
         end else if ((core_state == CORE_RESET && c == core_rise_cycle + 2 + CLEAR_CYCLES + 64) ||
                      (core_state == CORE_CLEARING && c == clear_start_cycle + CLEAR_CYCLES + 64)) begin
           fail("readies still 0 64 cycles after the clear should have ended");
         end
       end
       CORE_RUN: begin
+        // A stall cycle while the queue is full also shows both readies at 0, so a clear is
+        // taken to have started only when fetch_ready stays 0 in the next cycle too.
+        if (clear_pending && !fr && !ur && !clear_maybe) begin
+          clear_maybe = 1;
+          return;
+        end
+        if (clear_maybe) begin
+          clear_maybe = 0;
+          if (fr || ur) begin
+            // the cycle before was a stall
+            stall_count++;
+            if (!fetch_ready_before)
+              fail("fetch_ready 0 for two cycles in a row outside a clear");
+          end
+        end
         if (clear_pending && !fr && !ur) begin
           core_state = CORE_CLEARING;
-          clear_start_cycle = c;
+          clear_start_cycle = c - 1;
           core_change_time = $realtime;
           clear_pending = 0;
           clear_answered = 0;
           clears_seen++;
+`ifdef BTB_WHITEBOX
+          whitebox_clear_seen();
+`endif
           model.clear();
           new_epoch();
           base_valid = 0;
@@ -678,7 +760,7 @@ module btb_tb;
           clear_answered = 0;
           clear_pending = 0;
         end
-        if (!fr && !clear_pending) begin
+        if (!fr && (!clear_pending || ur)) begin
           // a stall: one cycle, after lookups held one bank, with an update waiting for it
           if (!fetch_ready_last)
             fail("fetch_ready 0 for two cycles in a row outside a clear");
@@ -723,6 +805,7 @@ module btb_tb;
     core_state = CORE_RESET;
     core_change_time = $realtime;
     clear_pending = 0;
+    clear_maybe = 0;
     clear_answered = 0;
     resets_seen++;
     // lookups accepted from this cycle on are discarded, and none answered after
@@ -735,6 +818,9 @@ module btb_tb;
     end
     if (model != null)
       model.reset();
+`ifdef BTB_WHITEBOX
+    whitebox_reset_seen();
+`endif
     new_epoch();
     applied_base = 0;
     base_valid = 1;
@@ -1153,25 +1239,35 @@ module btb_tb;
     reg_read(8'h06, discarded);
     if (applied[31:16] !== 0 || discarded[31:16] !== 0)
       fail("counter reserved bits set");
-    if (applied[15:0] + discarded[15:0] != accepted_since_reset)
-      fail($sformatf("UPDATES_APPLIED %0d + UPDATES_DISCARDED %0d differ from the %0d accepted",
+    // counters saturate at 65,535, so the sum is exact only while neither has
+    if (applied[15:0] != 16'hFFFF && discarded[15:0] != 16'hFFFF) begin
+      if (applied[15:0] + discarded[15:0] != accepted_since_reset)
+        fail($sformatf("UPDATES_APPLIED %0d + UPDATES_DISCARDED %0d differ from the %0d accepted",
+                       applied, discarded, accepted_since_reset));
+    end else if (applied[15:0] + discarded[15:0] > accepted_since_reset) begin
+      fail($sformatf("UPDATES_APPLIED %0d + UPDATES_DISCARDED %0d exceed the %0d accepted",
                      applied, discarded, accepted_since_reset));
+    end
     if (clears_seen == 0 && discarded != 0)
       fail($sformatf("UPDATES_DISCARDED %0d with no clear", discarded));
 
     reg_read(8'h04, value);
-    if (exact_drops && value !== model.dropped)
+    if (exact_drops && value !== saturated(model.dropped))
       fail($sformatf("UPDATES_DROPPED %0d, model %0d", value, model.dropped));
     reg_read(8'h05, value);
-    if (exact_drops && value !== model.invalidated)
+    if (exact_drops && value !== saturated(model.invalidated))
       fail($sformatf("UPDATES_INVALIDATED %0d, model %0d", value, model.invalidated));
     reg_read(8'h07, value);
-    if (exact_drops && value !== model.reclaims)
+    if (exact_drops && value !== saturated(model.reclaims))
       fail($sformatf("RECLAIMS %0d, model %0d", value, model.reclaims));
     reg_read(8'h09, value);
-    if (value !== stall_count)
+    if (value !== saturated(stall_count))
       fail($sformatf("LOOKUP_STALLS %0d, %0d stall cycles seen", value, stall_count));
   endtask
+
+  function logic [31:0] saturated(int unsigned events);
+    return (events > 65535) ? 32'd65535 : 32'(events);
+  endfunction
 
   // region counts as a multiset of values, since entry numbers are not visible at the ports
   task automatic read_regions(ref int unsigned counts[logic [33:0]], ref int unsigned total);
@@ -1775,6 +1871,11 @@ module btb_tb;
 
     start_up();
     timed_floor_enable = 0;
+`ifdef BTB_WHITEBOX
+    // the bench ends reclaims in the model at times of its own, so the model's outcome of a branch
+    // may differ from the design's here; the bank and row of each branch are still checked
+    wb_exact_updates = 0;
+`endif
     for (int i = 0; i < region_entries + 40; i++)
       values.push_back(rnd());
 
@@ -2514,6 +2615,582 @@ module btb_tb;
     $display("ring: %0d packets passed on, %0d responses", forwards_checked, responses_seen);
   endtask
 
+  // Counter saturation: each 16-bit counter is driven to 65,535 and past it, where it must
+  // hold while the other counters go on counting. The specification allows no preset, so
+  // every count comes from events at the ports. The sign-off run takes UPDATES_APPLIED there
+  // (65,535 not-taken misses, about 330,000 cycles), then sees the five others count; the
+  // run with +counters=all (make bench-configs) takes all six there, in a few minutes.
+
+  logic [47:0] region_home[128];
+  int unsigned sat_sets = 0;
+
+  function branch_t fresh_branch(int tag, bit taken);
+    // sets go round all 2,048 so that no set's history grows long in the model
+    sat_sets++;
+    return branch(make_pc(sat_sets % 2048, tag, urange(16)), make_target(rnd()), taken);
+  endfunction
+
+  task automatic counter_is(logic [7:0] address, int unsigned expected, string why);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== saturated(expected))
+      fail($sformatf("counter %h reads %0d, expected %0d (%0d events) %s", address, value, saturated(expected),
+                     expected, why));
+  endtask
+
+  // UPDATES_APPLIED: not-taken misses change nothing and take five cycles each
+  task automatic saturate_applied();
+    branch_t list[$];
+    logic [31:0] value;
+    int unsigned applied;
+    int unsigned chunk;
+    wait_idle();
+    reg_read(8'h08, value);
+    applied = value[15:0];
+    while (applied < 65532) begin
+      list.delete();
+      chunk = (65532 - applied > 4096) ? 4096 : 65532 - applied;
+      repeat (chunk)
+        list.push_back(fresh_branch(40, 0));
+      install(list);
+      applied += chunk;
+    end
+    wait_idle();
+    counter_is(8'h08, applied, "three short of saturation");
+    list.delete();
+    repeat (3)
+      list.push_back(fresh_branch(40, 0));
+    install(list);
+    wait_idle();
+    counter_is(8'h08, 65535, "at saturation");
+    list.delete();
+    repeat (40)
+      list.push_back(fresh_branch(40, 0));
+    install(list);
+    wait_idle();
+    reg_read(8'h08, value);
+    if (value !== 32'hFFFF)
+      fail($sformatf("UPDATES_APPLIED %0d after 40 more branches past saturation", value));
+    $display("saturate: UPDATES_APPLIED held at 65535 after %0d branches", applied + 43);
+  endtask
+
+  // one branch in each region entry, entry e holding region_home[e]
+  task automatic fill_regions();
+    branch_t list[$];
+    for (int e = 0; e < region_entries; e++) begin
+      list.push_back(branch(make_pc(e * 16 + 7, 41, e % 16), make_target(rnd()), 1));
+      region_home[e] = list[e].pc;
+    end
+    install(list);
+    wait_idle();
+    if (model.entries_in_use() != region_entries)
+      fail($sformatf("bench: %0d region entries in use after the fill", model.entries_in_use()));
+  endtask
+
+  // With every entry held by one branch: a taken miss to a new region is dropped and starts the
+  // reclaim of the next entry in turn, a taken hit on that entry's branch to a new region is
+  // invalidated and ends the reclaim, and the branch taken again refills the entry.
+  task automatic reclaim_rounds(int unsigned rounds);
+    branch_t list[$];
+    int e;
+    auto_finish_reclaim = 1;
+    for (int unsigned r = 0; r < rounds; r++) begin
+      e = model.reclaim_pointer;
+      list.delete();
+      list.push_back(fresh_branch(42, 1));
+      list.push_back(branch(region_home[e], make_target(rnd()), 1));
+      list.push_back(branch(region_home[e], make_target(rnd()), 1));
+      install(list);
+      // the three take 17 cycles, so the queue empties between rounds and never fills, and no
+      // walk step can run between the drop and the invalidation
+      clocks(18);
+    end
+    auto_finish_reclaim = 0;
+    wait_idle();
+  endtask
+
+  // lookups hold bank 6 while updates to it queue, then a clear discards what is queued
+  task automatic discard_round(output int unsigned accepted);
+    int unsigned prior;
+    hammer_bank = 6;
+    fetch_mode = FETCH_HAMMER;
+    fetch_percent = 100;
+    clocks(4);
+    prior = seq_counter;
+    for (int i = 0; i < 24; i++)
+      upd_q.push_back(branch(make_pc((urange(256) << 3) | 6, 43, urange(16)), make_target(rnd()), 0));
+    upd_mode = UPD_QUEUE;
+    clocks(20);
+    reg_write(8'h01, 32'h1);
+    for (int i = 0; i < 2000 && core_state == CORE_RUN; i++)
+      clocks(1);
+    upd_q.delete();
+    upd_mode = UPD_NONE;
+    upd_held = 0;
+    fetch_mode = FETCH_NONE;
+    fetch_held = 0;
+    wait_running();
+    accepted = seq_counter - prior;
+    resync_base();
+  endtask
+
+  // UPDATES_DISCARDED: about 17 a clear, while UPDATES_APPLIED has not saturated
+  task automatic saturate_discarded();
+    logic [31:0] value;
+    int unsigned accepted;
+    int rounds;
+    rounds = 0;
+    do begin
+      discard_round(accepted);
+      rounds++;
+      if (rounds % 512 == 0) begin
+        wait_idle();
+        check_counters(1);
+      end
+      reg_read(8'h06, value);
+    end while (value[15:0] < 65500);
+    wait_idle();
+    check_counters(1);
+    while (value[15:0] != 16'hFFFF) begin
+      discard_round(accepted);
+      rounds++;
+      wait_idle();
+      check_counters(1);
+      reg_read(8'h06, value);
+    end
+    repeat (3) begin
+      discard_round(accepted);
+      reg_read(8'h06, value);
+      if (value !== 32'hFFFF)
+        fail($sformatf("UPDATES_DISCARDED %0d after a clear past saturation", value));
+    end
+    $display("saturate: UPDATES_DISCARDED saturated after %0d clears", rounds);
+  endtask
+
+  // LOOKUP_STALLS: each update to a bank that lookups hold waits 16 cycles for its read and its write
+  task automatic stall_phase(int unsigned stalls);
+    hammer_bank = 2;
+    fetch_mode = FETCH_HAMMER;
+    fetch_percent = 100;
+    upd_mode = UPD_QUEUE;
+    while (stall_count < stalls) begin
+      while (upd_q.size() < 8)
+        upd_q.push_back(branch(make_pc((urange(256) << 3) | 2, 44, urange(16)), make_target(rnd()), 0));
+      clocks(16);
+    end
+    upd_q.delete();
+    upd_mode = UPD_NONE;
+    drain_updates();
+    fetch_mode = FETCH_NONE;
+    fetch_held = 0;
+    clocks(4);
+  endtask
+
+  task automatic run_saturate();
+    bit all;
+    int unsigned accepted;
+    logic [31:0] prior;
+    logic [31:0] value;
+    int unsigned stalls_before;
+    string which;
+    all = $value$plusargs("counters=%s", which) && which == "all";
+    start_up();
+    for (int i = 0; i < 4; i++)
+      hot_tags.push_back(50 + i);
+    timed_floor_enable = 0;
+
+    if (all) begin
+      saturate_discarded();
+    end
+    saturate_applied();
+    wait_idle();
+    check_counters(1);
+
+    // the five others still count with UPDATES_APPLIED held
+    fill_regions();
+    reclaim_rounds(all ? 65532 : 2);
+    check_counters(1);
+    if (all) begin
+      reclaim_rounds(8);
+      check_counters(1);
+    end
+    if (model.dropped < (all ? 65536 : 2) || model.invalidated != model.dropped || model.reclaims != model.dropped)
+      fail($sformatf("bench: %0d drops, %0d lost regions and %0d reclaims", model.dropped, model.invalidated, model.reclaims));
+    if (all) begin
+      // three short, at, and past saturation
+      stall_phase(65532);
+      wait_idle();
+      check_counters(1);
+      stall_phase(65540);
+      wait_idle();
+      check_counters(1);
+    end else begin
+      stalls_before = stall_count;
+      stall_phase(stall_count + 3);
+      wait_idle();
+      check_counters(1);
+    end
+    reg_read(8'h06, prior);
+    discard_round(accepted);
+    reg_read(8'h06, value);
+    if (prior != 32'hFFFF && (value <= prior || value - prior > accepted))
+      fail($sformatf("UPDATES_DISCARDED went from %0d to %0d with %0d branches accepted prior the clear",
+                     prior, value, accepted));
+    wait_idle();
+    check_counters(1);
+    reg_read(8'h08, value);
+    if (value !== 32'hFFFF)
+      fail($sformatf("UPDATES_APPLIED %0d at the end", value));
+    $display("saturate: %0s; drops %0d, lost regions %0d, reclaims %0d, stalls %0d, %0d clears", all ? "all six counters" :
+             "UPDATES_APPLIED", model.dropped, model.invalidated, model.reclaims, stall_count, clears_seen);
+  endtask
+
+`ifdef BTB_WHITEBOX
+  // White-box checks, built only by make bench-configs (tools/bench.sh): sign-off forbids a bench
+  // that reaches inside the design, and runs its bench on flattened netlists where these names do
+  // not exist. Two kinds of check:
+  //   - every cycle, the chip enable, write enable and address of all 17 macros against what the
+  //     lookups seen at the ports, the model's updates in order and the clears call for
+  //     (doc/memory_map.rst, Macro accesses);
+  //   - at the end of every core and ring reset, every register that the reset sets or loads
+  //     (doc/interface.rst, State after reset), and after every clear, all memory words.
+
+  wire [7:0] wb_low_ce, wb_low_we, wb_high_ce, wb_high_we;
+  wire [7:0] wb_low_addr [8];
+  wire [7:0] wb_high_addr [8];
+  wire       wb_plru_ce = dut.u_update.u_plru.u_macro.ce_in;
+  wire       wb_plru_we = dut.u_update.u_plru.u_macro.we_in;
+  wire [7:0] wb_plru_addr = dut.u_update.u_plru.u_macro.addr_in;
+
+  for (genvar k = 0; k < 8; k++) begin : wb_pins
+    assign wb_low_ce[k] = dut.gen_bank[k].u_bank.u_mem_low.u_macro.ce_in;
+    assign wb_low_we[k] = dut.gen_bank[k].u_bank.u_mem_low.u_macro.we_in;
+    assign wb_low_addr[k] = dut.gen_bank[k].u_bank.u_mem_low.u_macro.addr_in;
+    assign wb_high_ce[k] = dut.gen_bank[k].u_bank.u_mem_high.u_macro.ce_in;
+    assign wb_high_we[k] = dut.gen_bank[k].u_bank.u_mem_high.u_macro.we_in;
+    assign wb_high_addr[k] = dut.gen_bank[k].u_bank.u_mem_high.u_macro.addr_in;
+  end
+
+  typedef struct {
+    int         bank;
+    logic [7:0] row;
+    logic [7:0] written;
+    bit         use_way;
+    bit         exact;
+  } wb_access_t;
+
+  bit          wb_next_lookup = 0;
+  int          wb_next_bank = 0;
+  logic [7:0]  wb_next_row = 0;
+  wb_access_t  wb_expected[$];
+  wb_access_t  wb_current;
+  bit          wb_write_due = 0;
+  bit          wb_write_maybe = 0;
+  bit          wb_walk_write_ok = 0;
+  int          wb_walk_set = 0;
+  int          wb_clear_next = 0;
+  bit          wb_clearing = 1;
+  bit          wb_exact_updates = 1;
+  int unsigned wb_cycles_checked = 0;
+  int unsigned wb_macro_reads = 0;
+  int unsigned wb_reset_checks = 0;
+
+  function void whitebox_expect(branch_t b, bit reclaiming);
+    wb_access_t a;
+    a.bank = int'(b.pc[8:6]);
+    a.row = b.pc[16:9];
+    a.written = model.last_changed;
+    a.use_way = model.last_use;
+    // the model decides like the design except where a reclaim's timing is not known to it
+    a.exact = wb_exact_updates && !lenient_lookups && ((!reclaiming && !model.reclaim_active) || auto_finish_reclaim);
+    wb_expected.push_back(a);
+  endfunction
+
+  function void whitebox_reset_seen();
+    wb_expected.delete();
+    wb_write_due = 0;
+    wb_write_maybe = 0;
+    wb_walk_write_ok = 0;
+    wb_walk_set = 0;
+    wb_clear_next = 0;
+    wb_clearing = 1;
+    wb_next_lookup = 0;
+  endfunction
+
+  // the branch whose read is done is written before the clear, the queued ones are discarded
+  function void whitebox_clear_seen();
+    if (!wb_clearing) begin
+      wb_clearing = 1;
+      wb_clear_next = 0;
+    end
+  endfunction
+
+  function void whitebox_clear_done(int c);
+    if (wb_clear_next != 256)
+      fail($sformatf("white-box: the clear wrote %0d rows in order, not 256", wb_clear_next));
+    wb_clearing = 0;
+    wb_clear_next = 0;
+    check_memories_zero();
+  endfunction
+
+  function string wb_pins_text(int k);
+    return $sformatf("bank %0d low ce/we/addr %b%b/%h high %b%b/%h, replacement %b%b/%h", k, wb_low_ce[k], wb_low_we[k],
+                     wb_low_addr[k], wb_high_ce[k], wb_high_we[k], wb_high_addr[k], wb_plru_ce, wb_plru_we, wb_plru_addr);
+  endfunction
+
+  function void whitebox_cycle(int c);
+    bit due;
+    int lb;
+    logic [7:0] lrow;
+    int ub;
+    logic [7:0] urow;
+    bit walk;
+    wb_access_t a;
+    due = wb_next_lookup;
+    lb = wb_next_bank;
+    lrow = wb_next_row;
+    wb_next_lookup = 0;
+
+    // the pins are judged from three cycles after a reset falls until it ends, from any start
+    if (core_reset_low || c <= core_fall_cycle + 3 || c < 3)
+      return;
+    if ($isunknown({wb_low_ce, wb_low_we, wb_high_ce, wb_high_we, wb_plru_ce, wb_plru_we})) begin
+      fail("white-box: unknown macro enable");
+      return;
+    end
+    wb_cycles_checked++;
+
+    // a clear writes all 17 macros at one row, rows 0 to 255 in order
+    if ((&wb_low_ce) && (&wb_low_we) && (&wb_high_ce) && (&wb_high_we) && wb_plru_ce && wb_plru_we) begin
+      for (int k = 0; k < 8; k++)
+        if (wb_low_addr[k] !== wb_plru_addr || wb_high_addr[k] !== wb_plru_addr)
+          fail($sformatf("white-box: clear write at row %h with %s", wb_plru_addr, wb_pins_text(k)));
+      // the clear may start writing in the cycle in which the bench sees that it started
+      if (!wb_clearing && (clear_pending || clear_maybe)) begin
+        wb_clearing = 1;
+        wb_clear_next = 0;
+      end
+      if (!wb_clearing)
+        fail("white-box: every macro written outside a reset or a clear");
+      if (due)
+        fail("white-box: a lookup reads during a clear write");
+      if (wb_write_due)
+        fail($sformatf("white-box: the clear started before the write of the branch of bank %0d row %h", wb_current.bank,
+                       wb_current.row));
+      wb_write_due = 0;
+      wb_write_maybe = 0;
+      wb_expected.delete();
+      if (core_state == CORE_RESET && wb_plru_addr == 0)
+        wb_clear_next = 1;
+      else if (wb_plru_addr == 8'(wb_clear_next) && wb_clear_next < 256)
+        wb_clear_next++;
+      else
+        fail($sformatf("white-box: clear write at row %h, expected row %h", wb_plru_addr, wb_clear_next));
+      return;
+    end
+
+    // a lookup reads both macros of its bank in the cycle after it is accepted, and nothing else
+    if (due) begin
+      wb_macro_reads += 2;
+      if (wb_low_ce[lb] !== 1'b1 || wb_high_ce[lb] !== 1'b1 || wb_low_we[lb] !== 1'b0 || wb_high_we[lb] !== 1'b0 ||
+          wb_low_addr[lb] !== lrow || wb_high_addr[lb] !== lrow)
+        fail($sformatf("white-box: lookup of bank %0d row %h: %s", lb, lrow, wb_pins_text(lb)));
+    end
+
+    // at most one update access in any other bank
+    ub = -1;
+    for (int k = 0; k < 8; k++)
+      if (!(due && k == lb) && (wb_low_ce[k] || wb_high_ce[k])) begin
+        if (ub >= 0)
+          fail($sformatf("white-box: banks %0d and %0d both enabled with %0s", ub, k,
+                         due ? $sformatf("a lookup on bank %0d", lb) : "no lookup"));
+        ub = k;
+      end
+    if (ub < 0) begin
+      if (wb_plru_ce)
+        fail($sformatf("white-box: replacement macro enabled (we %b row %h) with no update access", wb_plru_we, wb_plru_addr));
+      return;
+    end
+    urow = wb_low_ce[ub] ? wb_low_addr[ub] : wb_high_addr[ub];
+    walk = dut.u_update.step_walk;
+
+    if (!wb_low_we[ub] && !wb_high_we[ub]) begin
+      // a read: both macros of the bank and the replacement row, for a branch or a walk step
+      wb_macro_reads += 3;
+      if (!wb_low_ce[ub] || !wb_high_ce[ub] || wb_low_addr[ub] !== wb_high_addr[ub] || !wb_plru_ce || wb_plru_we ||
+          wb_plru_addr !== urow)
+        fail($sformatf("white-box: update read that is not both macros and the replacement row: %s", wb_pins_text(ub)));
+      if (wb_write_due)
+        fail($sformatf("white-box: read of bank %0d row %h before the write of the branch of bank %0d row %h", ub, urow,
+                       wb_current.bank, wb_current.row));
+      wb_write_due = 0;
+      wb_write_maybe = 0;
+      wb_walk_write_ok = walk;
+      if (walk) begin
+        if (ub != (wb_walk_set & 7) || urow != 8'(wb_walk_set >> 3))
+          fail($sformatf("white-box: walk step reads bank %0d row %h, expected set %0d", ub, urow, wb_walk_set));
+        wb_walk_set = (wb_walk_set + 1) % 2048;
+      end else if (wb_expected.size() == 0) begin
+        fail($sformatf("white-box: update read of bank %0d row %h with no branch to process", ub, urow));
+      end else begin
+        a = wb_expected.pop_front();
+        if (a.bank != ub || a.row != urow)
+          fail($sformatf("white-box: update read of bank %0d row %h, the next branch is in bank %0d row %h", ub, urow,
+                         a.bank, a.row));
+        wb_current = a;
+        wb_write_due = a.exact && a.written != 0;
+        wb_write_maybe = !a.exact;
+      end
+    end else begin
+      // a write: the macros that hold a written way, and the replacement row for a use
+      if (wb_low_ce[ub] != wb_low_we[ub] || wb_high_ce[ub] != wb_high_we[ub] ||
+          (wb_low_ce[ub] && wb_high_ce[ub] && wb_low_addr[ub] !== wb_high_addr[ub]) ||
+          (wb_plru_ce && (!wb_plru_we || wb_plru_addr !== urow)))
+        fail($sformatf("white-box: update write enables a macro it does not write: %s", wb_pins_text(ub)));
+      if (walk) begin
+        if (!wb_walk_write_ok || wb_plru_ce)
+          fail($sformatf("white-box: walk write out of turn or with the replacement macro: %s", wb_pins_text(ub)));
+        wb_walk_write_ok = 0;
+      end else if (!wb_write_due && !wb_write_maybe) begin
+        fail($sformatf("white-box: update write with no branch read to write back: %s", wb_pins_text(ub)));
+      end else begin
+        if (ub != wb_current.bank || urow != wb_current.row)
+          fail($sformatf("white-box: write of bank %0d row %h for the branch read in bank %0d row %h", ub, urow,
+                         wb_current.bank, wb_current.row));
+        if (wb_current.exact &&
+            (wb_low_ce[ub] != (|wb_current.written[3:0]) || wb_high_ce[ub] != (|wb_current.written[7:4]) ||
+             wb_plru_ce != wb_current.use_way))
+          fail($sformatf("white-box: write with ways %b written and use %b expected: %s", wb_current.written,
+                         wb_current.use_way, wb_pins_text(ub)));
+        wb_write_due = 0;
+        wb_write_maybe = 0;
+      end
+    end
+  endfunction
+
+  // every word of every macro is zero after a clear
+`define WB_ZERO_BANK(k) \
+    for (int r = 0; r < 256; r++) begin \
+      if (dut.gen_bank[k].u_bank.u_mem_low.u_macro.mem[r] !== 128'd0) nonzero++; \
+      if (dut.gen_bank[k].u_bank.u_mem_high.u_macro.mem[r] !== 128'd0) nonzero++; \
+    end
+
+  function void check_memories_zero();
+    int nonzero;
+    nonzero = 0;
+    `WB_ZERO_BANK(0) `WB_ZERO_BANK(1) `WB_ZERO_BANK(2) `WB_ZERO_BANK(3)
+    `WB_ZERO_BANK(4) `WB_ZERO_BANK(5) `WB_ZERO_BANK(6) `WB_ZERO_BANK(7)
+    for (int r = 0; r < 256; r++)
+      if (dut.u_update.u_plru.u_macro.mem[r] !== 64'd0)
+        nonzero++;
+    if (nonzero != 0)
+      fail($sformatf("white-box: %0d memory words not zero after a clear", nonzero));
+  endfunction
+
+  // State after reset (doc/interface.rst). Checked just after the last edge with the reset
+  // applied, so every register has taken its reset at least twice.
+`ifdef BENCH_REGION_ENTRIES
+  localparam int WB_ENTRIES = `BENCH_REGION_ENTRIES;
+`else
+  localparam int WB_ENTRIES = 80;
+`endif
+  localparam int WB_PC_W = 15 - ((WB_ENTRIES > 64) ? 7 : 6) + 15;
+  logic [WB_PC_W+46:0] wb_input_before;
+  logic [34*4-1:0]     wb_search_before;
+
+  always @(negedge clk) begin
+    wb_input_before = dut.u_update.u_queue.input_data;
+    wb_search_before = dut.u_update.target_value;
+  end
+
+  function void wb_expect(string name, logic [127:0] seen, logic [127:0] expected);
+    if (seen !== expected)
+      fail($sformatf("white-box: %s is %h after reset, expected %h", name, seen, expected));
+  endfunction
+
+`define WB_BANK_RESET(k) \
+    wb_expect(`"bank k compare_valid`", dut.gen_bank[k].u_bank.compare_valid, 0); \
+    wb_expect(`"bank k result_hit`", dut.gen_bank[k].u_bank.result_hit, 0); \
+    wb_expect(`"bank k update_read`", dut.gen_bank[k].u_bank.update_read, 0); \
+    wb_expect(`"bank k update_match_ways`", dut.gen_bank[k].u_bank.update_match_ways, 0);
+
+`define WB_QUEUE_ENTRY(i) \
+    wb_expect(`"queue entry i`", dut.u_update.u_queue.gen_entry[i].data, wb_input_before);
+
+  task automatic check_core_reset_state();
+    logic [33:0] value;
+    wb_reset_checks++;
+    // lookup pipe and prediction port
+    wb_expect("port_valid", dut.u_lookup.port_valid, 0);
+    wb_expect("fetch_ready_reg", dut.u_lookup.fetch_ready_reg, 0);
+    wb_expect("lookup compare_valid", dut.u_lookup.compare_valid, 0);
+    wb_expect("select_valid", dut.u_lookup.select_valid, 0);
+    wb_expect("target_valid", dut.u_lookup.target_valid, 0);
+    `WB_BANK_RESET(0) `WB_BANK_RESET(1) `WB_BANK_RESET(2) `WB_BANK_RESET(3)
+    `WB_BANK_RESET(4) `WB_BANK_RESET(5) `WB_BANK_RESET(6) `WB_BANK_RESET(7)
+    wb_expect("target_hit", dut.u_select.target_hit, 0);
+    wb_expect("pred_valid, pred_hit, pred_position, target_word",
+              {dut.u_target.pred_valid, dut.u_target.pred_hit, dut.u_target.pred_position, dut.u_target.target_word}, 0);
+    wb_expect("read_pending, bank_result_valid", {dut.read_pending, dut.bank_result_valid}, 0);
+    // update path
+    wb_expect("bank_request, bank_write, waiting, deciding, step_walk",
+              {dut.u_update.bank_request, dut.u_update.bank_write, dut.u_update.waiting, dut.u_update.deciding,
+               dut.u_update.step_walk}, 0);
+    wb_expect("walk_set", dut.u_update.walk_set, 0);
+    wb_expect("wait_count, stall_request", {dut.u_update.wait_count, dut.u_update.stall_request}, 0);
+    wb_expect("reclaim_active, reclaim_entry, reclaim_next",
+              {dut.u_update.reclaim_active, dut.u_update.reclaim_entry, dut.u_update.reclaim_next}, 0);
+    wb_expect("write_done", dut.u_update.write_done, 0);
+    wb_expect("valid_entries", dut.u_update.valid_entries, 0);
+    wb_expect("clear_active, clear_write, clear_row, first_drain",
+              {dut.u_update.clear_active, dut.u_update.clear_write, dut.u_update.clear_row, dut.u_update.first_drain},
+              {1'b1, 1'b1, 8'd0, 1'b0});
+    // queue: pointers and counts reset; the input stage and every entry loaded from the port
+    wb_expect("input_valid, write_pointer, read_pointer, occupancy, upd_ready_reg",
+              {dut.u_update.u_queue.input_valid, dut.u_update.u_queue.write_pointer, dut.u_update.u_queue.read_pointer,
+               dut.u_update.u_queue.occupancy, dut.u_update.u_queue.upd_ready_reg}, 0);
+    `WB_QUEUE_ENTRY(0) `WB_QUEUE_ENTRY(1) `WB_QUEUE_ENTRY(2) `WB_QUEUE_ENTRY(3)
+    `WB_QUEUE_ENTRY(4) `WB_QUEUE_ENTRY(5) `WB_QUEUE_ENTRY(6) `WB_QUEUE_ENTRY(7)
+    `WB_QUEUE_ENTRY(8) `WB_QUEUE_ENTRY(9) `WB_QUEUE_ENTRY(10) `WB_QUEUE_ENTRY(11)
+    `WB_QUEUE_ENTRY(12) `WB_QUEUE_ENTRY(13) `WB_QUEUE_ENTRY(14) `WB_QUEUE_ENTRY(15)
+    // region table: counts reset, values loaded with the search value
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      if (dut.u_update.u_region.counts[15*i +: 15] !== 15'd0)
+        fail($sformatf("white-box: region count %0d is %0d after reset", i, dut.u_update.u_region.counts[15*i +: 15]));
+      value = dut.u_update.u_region.values[34*i +: 34];
+      if (value !== wb_search_before[34*(i*4/WB_ENTRIES) +: 34])
+        fail($sformatf("white-box: region value %0d is %h after reset, the search value was %h", i, value,
+                       wb_search_before[34*(i*4/WB_ENTRIES) +: 34]));
+    end
+    // registers of the ring's core side
+    wb_expect("command_write, command_addr, command_clear, region_ring_index",
+              {dut.u_regs.command_write, dut.u_regs.command_addr, dut.u_regs.command_clear, dut.u_regs.region_ring_index}, 0);
+    wb_expect("event_pulse, discarded_count", {dut.u_regs.event_pulse, dut.u_regs.discarded_count}, 0);
+    wb_expect("counters", dut.u_regs.event_counts, 0);
+    wb_expect("reading, core_ack, clear_pending, clear_request, core_busy",
+              {dut.u_regs.reading, dut.u_regs.core_ack, dut.u_regs.clear_pending, dut.u_regs.clear_request,
+               dut.u_regs.core_busy}, 5'b00001);
+  endtask
+
+  task automatic check_ring_reset_state();
+    wb_reset_checks++;
+    wb_expect("request_held, ring_req, answer_ready, ring_out_valid",
+              {dut.u_ring.request_held, dut.u_ring.ring_req, dut.u_ring.answer_ready, dut.u_ring.ring_out_valid}, 0);
+    wb_expect("ring_out_data", dut.u_ring.ring_out_data, 0);
+  endtask
+
+  always @(negedge dut.reset) begin
+    #0.01;
+    check_core_reset_state();
+  end
+
+  always @(negedge dut.ring_reset) begin
+    #0.01;
+    check_ring_reset_state();
+  end
+
+`endif
+
   // main
 
   initial begin
@@ -2551,6 +3228,7 @@ module btb_tb;
       "resets":         run_resets();
       "reset_transfer": run_reset_transfer();
       "ring":           run_ring();
+      "saturate":       run_saturate();
       default:          fail({"unknown test ", test_name});
     endcase
 
@@ -2558,6 +3236,14 @@ module btb_tb;
     clocks(20);
     if (pending_lookups.size() != 0)
       fail($sformatf("%0d lookups left unanswered", pending_lookups.size()));
+    $display("%s: %0d predictions with one allowed answer, %0d that showed an update visible", test_name,
+             exact_predictions, proofs_made);
+`ifdef BTB_WHITEBOX
+    $display("%s: white-box: %0d cycles of macro pins checked, %0d macro reads, %0d reset states checked", test_name,
+             wb_cycles_checked, wb_macro_reads, wb_reset_checks);
+    if (wb_cycles_checked == 0 || wb_reset_checks == 0)
+      fail("white-box: nothing checked");
+`endif
     $display("%s: %0d checks, %0d errors, %0d cycles", test_name, checks, errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

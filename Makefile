@@ -74,6 +74,7 @@ $(layout_stages):
 endif
 -include flow/handoff.mk
 -include flow/docs.mk
+-include tb/bench.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place

@@ -241,6 +241,21 @@ within 12 cycles of being accepted. A lookup's result is fixed in the cycle
 after it is accepted, so a later update never changes a prediction already in
 flight.
 
+The testbench checks each prediction against the versions of its set that
+these rules allow, and nothing looser: the version after every update accepted
+three or more cycles before the lookup, back to the oldest version not ruled
+out, where a version is ruled out when its set was seen newer by an earlier
+lookup, when an update that replaced it was accepted with the queue empty and
+12 cycles passed with no lookup on its bank, when it was replaced by an update
+that the ring showed processed, or when a lookup accepted earlier showed an
+update at or after the one that replaced it visible (updates are processed in
+order, so one shown visible shows all before it). Where the window holds one
+version the prediction is exact. What the specification leaves free, and the
+check with it, is the cycle in which an update becomes visible between these
+bounds: three to 12 cycles after acceptance with the queue empty, and with no
+stated bound when branches queue up or lookups hold the bank, beyond one stall
+cycle for every 16 cycles that an update waits.
+
 Clear
 -----
 
@@ -307,6 +322,79 @@ No interface accepts a transfer while the logic behind it is in reset:
 ``fetch_ready`` and ``upd_ready`` are 0 from the cycle in which the synchronized
 core reset is asserted until the clear after it ends, and the first transfer can
 be accepted in the first cycle in which they are 1 again.
+
+State after reset
+~~~~~~~~~~~~~~~~~
+
+A reset sets or loads the registers below in every cycle in which it is
+applied, so from any starting state they hold these values in the cycle after
+it ends. The synchronizer flip-flops of both resets, of ``ring_req`` and of
+``core_ack`` and ``core_busy`` have no reset: they follow their inputs. The
+clock-gate latches follow their enables while the clock is low.
+
+======================= ============================================= ==========================================
+Unit                    Set by the reset                              Loaded during the reset
+======================= ============================================= ==========================================
+Lookup pipe             ``port_valid``, ``fetch_ready_reg`` and the   ``port_addr`` from ``fetch_addr`` in every
+                        valid of stages l2 to l4 at 0                 cycle, and the stage bank numbers after it
+Each bank               the l2 valid, ``result_hit``, the update-read ``result_slot``, ``result_low_target``,
+                        flag and ``update_match_ways`` at 0           ``result_region`` and ``held`` from the
+                                                                      macros' read data
+Bank select, target     ``target_hit``, ``pred_valid``, ``pred_hit``, the l4 slot, low target and region from
+                        ``pred_position`` and the predicted target    the banks' results
+                        at 0
+Update sequencer        request, write, waiting, deciding and walk    nothing
+                        flags, ``walk_set``, the stall counter and
+                        pulse, ``reclaim_active``, ``reclaim_entry``
+                        and the rotating pointer, the count-write
+                        flag and ``valid_entries`` at 0; the clear
+                        active and writing at 1 from row 0, the
+                        discard pulse at 0
+Update queue            input valid, both pointers, the occupancy and the input register and all 16 entries from
+                        ``upd_ready_reg`` at 0                        the update port: at the end of the reset
+                                                                      each entry holds what ``upd_*`` carried
+                                                                      two cycles before it ended
+Region table            every count at 0 (a clear does the same)      every value with the search value, the
+                                                                      target of the branch last taken from the
+                                                                      queue
+Core registers          command registers, event pulses, discard      nothing
+                        amount, the six counters, the handshake
+                        state at 0 and ``core_busy`` at 1
+Ring node               request held, ``ring_req``, answer ready,     nothing
+                        ``ring_out_valid`` and ``ring_out_data`` at 0
+Memories                the clear after a core reset writes every     nothing
+                        word of all 17 macros to 0 (256 cycles)
+======================= ============================================= ==========================================
+
+The registers left unknown by a reset, and until when:
+
+* each bank's l2 tag and offset, until a lookup of the bank, and the read data
+  of each macro (and so the l3 and l4 fields and ``held``), until its first
+  read: each is used only with a valid that the reset clears;
+* the update path's branch registers (bank, row, tag, slot, target, taken),
+  read result, decision (masks, decrement, install flag, new replacement bits)
+  and the region table's registered copies of the decrement and of the entry
+  to increment, until the first branch or walk step reaches them: each is
+  loaded before the step that reads it, and the count and value writes are
+  enabled only by flags that the reset clears;
+* ``core_error`` and ``core_rdata`` in the core domain, and ``ring_write``,
+  ``ring_addr``, ``ring_wdata``, ``answer_error`` and ``answer_data`` in the
+  ring node, until the first request: they are not reset on purpose, since
+  the other domain may still sample them for two of its cycles after a reset
+  of this one, and each is loaded before the handshake that reads it.
+
+The queue's registers, which the reset loads from the update port rather than
+clears, are known after a reset whenever the port is, at no cost in reset
+wiring. The region values and bank results that it loads are known once the
+first branch has been taken from the queue and the macros have been read.
+
+The bench's white-box runs (``make bench-configs``) check, at the end of every
+core and ring reset and from a random and from an all-ones start, the value of
+every register that the first table says the reset sets, and the queue entries
+and region values that it loads, and every memory word after every clear. The
+four-state run (``make xprop``) checks from an unknown start that the
+registers that the reset sets, and the queue, are known at the end of the
+first reset, and that the outputs are known from then on.
 
 Configuration ring
 ------------------

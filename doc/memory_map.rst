@@ -52,6 +52,40 @@ state of bank ``k``, with tree bit ``b[j]`` in bit ``8k + j`` and bit ``8k + 7``
 Only the update path reads and writes it, and each write replaces the whole
 row with only one byte changed.
 
+Macro accesses
+--------------
+
+Each macro is enabled only in the cycles below; in every other cycle its chip
+enable is 0. The specification budgets two macro reads per lookup for IR drop
+and power: a lookup reads the two macros of its bank and nothing else.
+
+================================ ================================== ===================================== ==============================
+Operation                        Cycle                              Data macros of bank ``k``             Replacement macro
+================================ ================================== ===================================== ==============================
+Lookup in bank ``k``             the cycle after it is accepted     low and high read at row ``a[16:9]``  idle
+Branch, read                     a cycle no lookup uses bank ``k``  low and high read at the branch's row read at the same row
+Branch, write                    a later cycle no lookup uses       the macro that holds the written way  written at the same row if the
+                                 bank ``k``                         (low for ways 0 to 3, high for 4 to   branch uses the way (install or
+                                                                    7) written, the other idle            overwrite), else idle
+Branch that changes nothing      no write cycle                     (read only)                           (read only)
+Reclaim walk step, read          as a branch read                   low and high read at the walked row   read at the same row
+Reclaim walk step, write         as a branch write, only if a way   each macro that holds a way of the    idle
+                                 of the entry is found              reclaimed entry written
+Clear                            256 cycles, rows 0 to 255 in order all sixteen written with zeros        written with zeros
+Core reset                       every cycle of the reset           all sixteen written at row 0          written at row 0
+================================ ================================== ===================================== ==============================
+
+A branch that changes nothing is a not-taken miss or a taken branch dropped for
+want of a region. An invalidation (a not-taken hit, or a taken hit that finds no
+region entry) writes the way's macro and leaves the replacement state alone.
+Lookups and updates never meet on one bank in a cycle, and at most one update
+access runs in any cycle, so outside a clear at most five macros are enabled in
+a cycle (a lookup's two reads beside a branch's three) and at most two are
+written. The bench's white-box runs (``make bench-configs``) check every
+macro's chip enable, write enable and address against this table in every
+cycle, with the bank and row of each branch and which macros its write enables
+taken from the reference model in the order the branches were accepted.
+
 Macro instances
 ---------------
 

@@ -61,12 +61,12 @@ chosen.
 Clocks, resets and modes
 ------------------------
 
-====== ========= ========== ===============
+====== ========= ============ ===============
 Mode   ``clk``   ``ring_clk`` ``scan_enable``
-====== ========= ========== ===============
-func   1.111 ns  10 ns      0
-shift  10 ns     10 ns      1
-====== ========= ========== ===============
+====== ========= ============ ===============
+func   1.111 ns  10 ns        0
+shift  10 ns     10 ns        1
+====== ========= ============ ===============
 
 The two clocks are asynchronous. The ring node hands requests to the core over a
 four-phase handshake: the request and acknowledge bits pass through
@@ -160,15 +160,15 @@ region at its east end beside the update pins, and repeaters.
 Power grid
 ----------
 
-============ ============================= ======================================
-Layer        Shape                         Purpose
-============ ============================= ======================================
-M1, M2       rails on every row            cell supply
-M5           0.12 um straps, 5.4 um pitch  reach the macros' M4 supply pins
+============ ============================== ======================================
+Layer        Shape                          Purpose
+============ ============================== ======================================
+M1, M2       rails on every row             cell supply
+M5           0.12 um straps, 5.4 um pitch   reach the macros' M4 supply pins
 M6           0.288 um straps, 5.4 um pitch
 M7           0.544 um straps, 10.8 um pitch stitching
-M8, M9       1.6 um straps, 21.6 um pitch  block supply pins ``VDD`` and ``VSS``
-============ ============================= ======================================
+M8, M9       1.6 um straps, 21.6 um pitch   block supply pins ``VDD`` and ``VSS``
+============ ============================== ======================================
 
 Signals are routed on M1 to M7. The vias between M6 and M7 and between M8 and
 M9 are spaced by cut pitch to keep the via spacing rules.
@@ -177,60 +177,79 @@ Clock tree
 ----------
 
 ``clk`` enters at the south-west corner. The tree is built from the register
-sinks with the clock wires estimated on M5, and the memories' clock pins are
-taken off before the tree is built and hung on tree buffers three levels above
-the leaves afterwards, so that they are clocked with the registers and not on a
-separate macro tree. ``ring_clk`` has a tree of its own. After the tree the
+sinks with the clock wires estimated on M5. The memories' clock pins are taken
+off before the tree is built, since the tree builder would put them on a
+separate macro tree, and ``ring_clk`` has a tree of its own. After the tree the
 constraints are read again, so that the port budgets count from the mean clock
 arrival, and setup and hold are repaired at the slow and fast corners.
 
-The memories are clocked ahead of the registers on purpose. The lead eases
-their 50 ps hold requirement on some 2,000 inputs and gives the read path the
-same time, so it is designed skew and is not held to the skew limit. The port
-registers are the registers at the far end of a timed path from an input or to
-an output, as sign-off counts them. Reset synchronizers, whose ports have no
-launching clock, and clock gates on port paths are not among them.
+Three steps after the tree set the hold of the memories and the scan chains.
+
+- The two memories of a bank share one clock buffer, fed from the tree net whose
+  timed arrival comes nearest to a 70 ps lead over the register mean at SS. The
+  lead covers the 50 ps hold requirement of the write data, which is the held
+  word registered beside the memories and merged through one AND-OR, and gives
+  the read path the same time.
+- Where a bank's lead falls short, the clock gate of its held words gets up to
+  six clock buffers at its output. A buffer is added only while the read data
+  into the held words keeps 16 ps over the hold target at SS, where the
+  memories' clock-to-output of 196 ps does not scale.
+- Each scan chain keeps its flops but is reordered to visit its clock nets from
+  the latest mean arrival to the earliest, by distance within a net. A shift
+  path then never ends on a later net, and a path within one net keeps the
+  common-path credit of the whole tree. The head takes ``scan_in``, so it is
+  the flop nearest the register mean.
+
+Hold is repaired to 5 ps at the tree, to 12 ps on the global routes and to 12 ps
+on the extracted routes after detailed routing (the ``eco`` stage), on top of the
+10 ps hold uncertainty.
+
+The memory leads and the late held words are designed skew and are not held to
+the skew limit. The port registers are the registers at the far end of a timed
+path from an input or to an output, as sign-off counts them. Reset
+synchronizers, whose ports have no launching clock, and clock gates on port
+paths are not among them.
 
 The measured columns below are in ps, from the clock report (``make
-clock-report``, script at commit 8be69f8) on the final layout of commit 4a600f2.
-The shift mode gives the same figures. A memory's figure is its clock arrival
-less the mean arrival of the ``clk`` registers, so a negative figure is a lead.
-The memory rows follow the report's memory table line for line.
+clock-report``) on the final layout of commit 91daf63. The shift mode gives the
+same figures. A memory's figure is its clock arrival less the mean arrival of the
+``clk`` registers, so a negative figure is a lead.
 
 ========================================= ====== ======================== ====== ====== ======
-Item                                      Limit  Plan                     SS     TT     FF
+Item                                      Limit  Plan                     SS     TT     FF    
 ========================================= ====== ======================== ====== ====== ======
-Insertion delay of ``clk``                350 ps 300 ps                   277.9  220.5  191.6
-Skew of ``clk``                           80 ps  as the tree builder      36.3   32.5   32.2
-                                                 gives it
-Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      16.0   11.6   13.7
-                                                 shift, sign-off allows
-                                                 55 ps
-Port registers of ``ring_clk``            45 ps  62 in func, 63 in shift, 1.5    2.7    3.5
-from the mean                                    sign-off allows 500 ps
-Mean register arrival of ``clk``                                          254.0  198.7  170.3
-Memory clocks from the register mean      none   40 to 70 ps early
-``gen_bank[0].u_bank.u_mem_high.u_macro``                                 -49.3  -34.4  -26.4
-``gen_bank[0].u_bank.u_mem_low.u_macro``                                  -49.6  -34.7  -26.6
-``gen_bank[1].u_bank.u_mem_high.u_macro``                                 -29.4  -15.9  -8.5
-``gen_bank[1].u_bank.u_mem_low.u_macro``                                  -30.0  -16.5  -9.0
-``gen_bank[2].u_bank.u_mem_high.u_macro``                                 -20.9  -9.3   -2.3
-``gen_bank[2].u_bank.u_mem_low.u_macro``                                  -20.7  -9.2   -2.1
-``gen_bank[3].u_bank.u_mem_high.u_macro``                                 -24.0  -12.4  -5.5
-``gen_bank[3].u_bank.u_mem_low.u_macro``                                  -24.0  -12.4  -5.5
-``gen_bank[4].u_bank.u_mem_high.u_macro``                                 -61.4  -45.2  -36.6
-``gen_bank[4].u_bank.u_mem_low.u_macro``                                  -59.3  -43.0  -34.5
-``gen_bank[5].u_bank.u_mem_high.u_macro``                                 -42.9  -31.3  -24.9
-``gen_bank[5].u_bank.u_mem_low.u_macro``                                  -68.8  -52.9  -44.6
-``gen_bank[6].u_bank.u_mem_high.u_macro``                                 -48.4  -37.2  -30.9
-``gen_bank[6].u_bank.u_mem_low.u_macro``                                  -45.2  -33.7  -27.3
-``gen_bank[7].u_bank.u_mem_high.u_macro``                                 -48.1  -36.8  -30.3
-``gen_bank[7].u_bank.u_mem_low.u_macro``                                  -48.5  -37.4  -31.0
-``u_update.u_plru.u_macro``                                               -57.4  -41.2  -32.5
+Insertion delay of ``clk``                350 ps 300 ps                   283.5  220.2  188.2 
+Skew of ``clk``                           80 ps  as the tree builder      38.9   26.4   21.9  
+                                                 gives it                                     
+Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      29.6   20.7   15.8  
+                                                 shift, sign-off allows                       
+                                                 55 ps                                        
+Port registers of ``ring_clk``            45 ps  62 in func, 63 in shift, 3.1    1.6    2.8   
+from the mean                                    sign-off allows 500 ps                       
+Mean register arrival of ``clk``                                          274.9  214.5  183.4 
+Held words from the mean, latest          none   at most 6 buffers        78.5   63.1   55.7  
+Memory clocks from the register mean      none   70 ps early at SS                            
+``gen_bank[0].u_bank.u_mem_high.u_macro``                                 -36.0  -21.7  -13.6 
+``gen_bank[0].u_bank.u_mem_low.u_macro``                                  -35.4  -21.1  -13.0 
+``gen_bank[1].u_bank.u_mem_high.u_macro``                                 -61.7  -40.1  -28.6 
+``gen_bank[1].u_bank.u_mem_low.u_macro``                                  -65.1  -43.5  -31.9 
+``gen_bank[2].u_bank.u_mem_high.u_macro``                                 -33.5  -19.1  -11.1 
+``gen_bank[2].u_bank.u_mem_low.u_macro``                                  -34.4  -20.0  -11.9 
+``gen_bank[3].u_bank.u_mem_high.u_macro``                                 -64.4  -42.1  -30.1 
+``gen_bank[3].u_bank.u_mem_low.u_macro``                                  -66.5  -44.1  -32.1 
+``gen_bank[4].u_bank.u_mem_high.u_macro``                                 -57.5  -41.4  -32.7 
+``gen_bank[4].u_bank.u_mem_low.u_macro``                                  -61.5  -45.3  -36.4 
+``gen_bank[5].u_bank.u_mem_high.u_macro``                                 -63.4  -46.9  -38.0 
+``gen_bank[5].u_bank.u_mem_low.u_macro``                                  -64.8  -48.3  -39.3 
+``gen_bank[6].u_bank.u_mem_high.u_macro``                                 -56.3  -42.8  -35.4 
+``gen_bank[6].u_bank.u_mem_low.u_macro``                                  -57.2  -43.7  -36.3 
+``gen_bank[7].u_bank.u_mem_high.u_macro``                                 -64.4  -47.1  -37.8 
+``gen_bank[7].u_bank.u_mem_low.u_macro``                                  -68.3  -51.0  -41.6 
+``u_update.u_plru.u_macro``                                               -76.2  -58.1  -48.4 
 ========================================= ====== ======================== ====== ====== ======
 
-On this layout banks 1 to 3 lead by only 21 to 30 ps at SS and 2 to 9 ps at FF,
-short of the planned 40 ps.
+The north banks 0 and 2 lead by only 34 to 36 ps at SS, because the tree nets
+near them arrive late. Their held words carry five buffers each instead.
 
 Budgets
 -------
@@ -238,8 +257,9 @@ Budgets
 ================= ==================================================================
 Item              Plan
 ================= ==================================================================
-Cells             48,000 placed, taps and fill aside. ``REGION_ENTRIES`` is 80, the
-                  largest allowed size, because smaller tables fall further short
+Cells             41,600 placed, taps and fill aside, as measured on the final layout of
+                  commit 91daf63 (41,604), where the statement of work estimated 48,000.
+                  ``REGION_ENTRIES`` is 80, the largest allowed size
 Vt                LVT unrestricted, SLVT at most 32% of the cells
 IR drop           3% per rail, with each ``fakeram_256x128`` at 4 mW. The Liberty view
                   already charges 2.55 mW, so 1.45 mW is added to each, and nothing to

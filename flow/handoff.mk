@@ -43,9 +43,11 @@ $(HANDOFF_DIR)/netlist/%.v: $(handoff_final)/%.v
 	cp $< $@
 
 # ASAP7 has one set of extraction rules, so one SPEF serves every corner
-$(HANDOFF_DIR)/spef/btb.spef: $(handoff_final)/btb.spef
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_DIR)/spef/btb.spef: flow/extract.tcl $(handoff_final)/btb.def
+	@mkdir -p $(@D) $(handoff_log_dir)
+	$(LAYOUT_ENV) EXTRACT_DEF=$(handoff_final)/btb.def EXTRACT_SPEF=$@.part \
+	  $(LAYOUT_VIEW_RUN) -no_splash flow/extract.tcl > $(handoff_log_dir)/extract.log 2>&1 || { tail -5 $(handoff_log_dir)/extract.log; exit 1; }
+	mv $@.part $@
 
 # constraints as committed
 # btb_func.sdc and btb_shift.sdc source their neighbours from their own folder,
@@ -71,17 +73,17 @@ $(handoff_model_sdc)/%.sdc: constraints/%.sdc
 
 # timing views and the block's own timing at the ports, one session for each mode and corner
 define handoff_timing
-$(HANDOFF_DIR)/lib/btb_$(1)_$(2).lib: flow/handoff.tcl flow/settings.tcl $(handoff_final)/btb.odb $(handoff_final)/btb.spef \
+$(HANDOFF_DIR)/lib/btb_$(1)_$(2).lib: flow/handoff.tcl flow/settings.tcl $(handoff_final)/btb.odb $(HANDOFF_DIR)/spef/btb.spef \
   $(addprefix $(handoff_model_sdc)/,$(handoff_constraints))
 	@mkdir -p $$(@D) $(handoff_log_dir)
-	$$(LAYOUT_ENV) HANDOFF_VIEW=timing HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) \
+	$$(LAYOUT_ENV) HANDOFF_VIEW=timing HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_DIR)/spef/btb.spef \
 	  HANDOFF_LAYOUT=$(handoff_final) HANDOFF_SDC_DIR=$(handoff_model_sdc) \
 	  $$(PNR_RUN) -log $(handoff_log_dir)/btb_$(1)_$(2).pnr.log flow/handoff.tcl
 
-$(handoff_log_dir)/btb_$(1)_$(2).reference.txt: flow/handoff.tcl flow/settings.tcl $(handoff_final)/btb.odb $(handoff_final)/btb.spef \
+$(handoff_log_dir)/btb_$(1)_$(2).reference.txt: flow/handoff.tcl flow/settings.tcl $(handoff_final)/btb.odb $(HANDOFF_DIR)/spef/btb.spef \
   $(addprefix $(handoff_model_sdc)/,$(handoff_constraints))
 	@mkdir -p $$(@D)
-	$$(LAYOUT_ENV) HANDOFF_VIEW=reference HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_REFERENCE=$$@.part \
+	$$(LAYOUT_ENV) HANDOFF_VIEW=reference HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_REFERENCE=$$@.part HANDOFF_SPEF=$(HANDOFF_DIR)/spef/btb.spef \
 	  HANDOFF_LAYOUT=$(handoff_final) HANDOFF_SDC_DIR=$(handoff_model_sdc) \
 	  $$(PNR_RUN) -log $(handoff_log_dir)/btb_$(1)_$(2).reference.log flow/handoff.tcl
 	mv $$@.part $$@

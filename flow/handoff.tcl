@@ -62,7 +62,7 @@ set model_sdc_dir [setting HANDOFF_SDC_DIR [file join $build_dir handoff_sdc]]
 
 load_corner_libraries [list $corner]
 read_db [file join $layout_dir btb.odb]
-read_spef [file join $layout_dir btb.spef]
+read_spef [setting HANDOFF_SPEF [file join $layout_dir btb.spef]]
 
 set ::clock_tree_built 1
 read_sdc [file join $model_sdc_dir btb_$mode.sdc]

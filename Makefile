@@ -129,7 +129,7 @@ check-floorplan-final: $(final_dir)/$(top).def
 
 # sign-off and the project's own checks on a full rebuild
 # Every check runs even after a failure, and the target fails at the end if any did.
-signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final
+signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
 signoff: final handoff
 	@mkdir -p build/signoff

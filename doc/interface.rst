@@ -407,15 +407,15 @@ outstanding request at a time.
 Packet format
 ~~~~~~~~~~~~~
 
-========== ================================== ======================================
-Bits       Request                            Response
-========== ================================== ======================================
-``[47]``   0                                  1
-``[46:41]`` node number of the target         node number of the responder
-``[40]``   1 write, 0 read                    1 error, 0 success
-``[39:32]`` register address                  register address of the request
-``[31:0]`` write data (0 for a read)          read data (0 for a write or an error)
-========== ================================== ======================================
+=========== ================================== ======================================
+Bits        Request                            Response
+=========== ================================== ======================================
+``[47]``    0                                  1
+``[46:41]`` node number of the target          node number of the responder
+``[40]``    1 write, 0 read                    1 error, 0 success
+``[39:32]`` register address                   register address of the request
+``[31:0]``  write data (0 for a read)          read data (0 for a write or an error)
+=========== ================================== ======================================
 
 Node behaviour
 ~~~~~~~~~~~~~~

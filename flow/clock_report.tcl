@@ -96,7 +96,7 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   foreach row $delayed_rows {
     lassign $row mode corner clock count low high
     foreach channel [list stdout $table] {
-      puts $channel [format "%-6s %-6s %-9s %9d held-word registers clocked %.1f to %.1f ps from the mean, not in insertion or skew" \
+      puts $channel [format "%-6s %-6s %-9s %9d held-word registers clocked %.1f to %.1f ps from the mean" \
         $mode $corner $clock $count $low $high]
     }
   }
@@ -216,8 +216,8 @@ proc clock_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Registers behind the delay buffers of the held words are clocked late on purpose, so
-# they are reported against the register mean and kept out of insertion and skew.
+# Registers behind the delay buffers of the held words are clocked late on purpose.
+# They count in insertion and skew like the others, and their offset is listed too.
 set delayed [dict create]
 set nets {}
 foreach cell [get_cells -quiet clkbuf_held*] {
@@ -257,17 +257,14 @@ foreach clock {clk ring_clk} {
   set values [dict values $latencies]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   dict set means $clock $mean
-  set tree {}
   set late {}
   dict for {name latency} $latencies {
     if {[dict exists $delayed $name]} {
       lappend late [expr {$latency - $mean}]
-    } else {
-      lappend tree $latency
     }
   }
-  set insertion [tcl::mathfunc::max {*}$tree]
-  set skew [expr {$insertion - [tcl::mathfunc::min {*}$tree]}]
+  set insertion [tcl::mathfunc::max {*}$values]
+  set skew [expr {$insertion - [tcl::mathfunc::min {*}$values]}]
   if {[llength $late] > 0} {
     puts [format "delayed_figures %s %s %s %d %.1f %.1f" $mode $corner $clock [llength $late] \
       [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]

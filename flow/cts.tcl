@@ -177,8 +177,10 @@ foreach group $macro_groups {
     $buffer_input connect $net
     $buffer setLocation {*}$tap
     estimate_parasitics -placement
+    # a lead short of the target costs hold cells, a longer one only input slack
     set lead [group_lead $members]
-    set error [expr {abs($lead - $macro_clock_lead)}]
+    puts [format "cts:   try %s %.1f um, lead %.1f ps" [$net getName] $distance $lead]
+    set error [expr {$lead < $macro_clock_lead ? 2 * ($macro_clock_lead - $lead) : $lead - $macro_clock_lead}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error $net $distance $tap]
     }
@@ -267,6 +269,16 @@ proc read_data_hold {gate} {
   return $worst
 }
 
+# The held words count in the skew of the tree, which the specification bounds.
+proc gate_latest_arrival {gate} {
+  set latest 0
+  foreach pin [gate_data_pins $gate] {
+    regsub {/D$} [get_full_name $pin] {} flop
+    set latest [expr {max($latest, [clock_arrival [get_pins $flop/CLK]])}]
+  }
+  return $latest
+}
+
 for {set round 0} {$round < $held_clock_buffers} {incr round} {
   set late 0
   dict for {gate slack} [write_data_hold] {
@@ -276,6 +288,11 @@ for {set round 0} {$round < $held_clock_buffers} {incr round} {
     set read_slack [read_data_hold $gate]
     if {$read_slack - $held_clock_step < $held_clock_target} {
       puts [format "cts: %s kept, read data hold %.1f ps at SS" $gate $read_slack]
+      continue
+    }
+    set offset [expr {[gate_latest_arrival $gate] - $register_mean}]
+    if {$offset + $held_clock_step > $held_clock_late_limit} {
+      puts [format "cts: %s kept, its registers %.1f ps after the mean at SS" $gate $offset]
       continue
     }
     insert_buffer -buffer_cell $macro_clock_buffer -net [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]] \

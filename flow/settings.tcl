@@ -158,7 +158,10 @@ set macro_feed_tolerance 8
 # for, and the delay of one at SS, which the read data hold into the held words must keep (ps)
 set held_clock_buffers 6
 set held_clock_target 12.5
-set held_clock_step 16
+set held_clock_step 15
+# latest that a held word may be clocked after the register mean at SS (ps), which keeps the
+# tree's skew, held words included, under the specification's 80 ps
+set held_clock_late_limit 60
 # Hold is repaired a little at the tree and on the global routes, and to its final margin on
 # the extracted routes, so that no stage pads for what a later one changes.
 set cts_hold_margin 5

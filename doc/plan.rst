@@ -191,8 +191,10 @@ Three steps after the tree set the hold of the memories and the scan chains.
   word registered beside the memories and merged through one AND-OR, and gives
   the read path the same time.
 - Where a bank's lead falls short, the clock gate of its held words gets up to
-  six clock buffers at its output. A buffer is added only while the read data
-  into the held words keeps 16 ps over the hold target at SS, where the
+  six clock buffers at its output. A buffer is added only while the held words
+  stay within 60 ps of the register mean at SS on the placement's estimate,
+  which keeps the skew of the tree, held words included, under 80 ps, and while
+  the read data into them keeps 15 ps over the hold target at SS, where the
   memories' clock-to-output of 196 ps does not scale.
 - Each scan chain keeps its flops but is reordered to visit its clock nets from
   the latest mean arrival to the earliest, by distance within a net. A shift
@@ -204,52 +206,54 @@ Hold is repaired to 5 ps at the tree, to 12 ps on the global routes and to 12 ps
 on the extracted routes after detailed routing (the ``eco`` stage), on top of the
 10 ps hold uncertainty.
 
-The memory leads and the late held words are designed skew and are not held to
-the skew limit. The port registers are the registers at the far end of a timed
+The memory leads are designed skew and are not held to the skew limit, since the
+memories are no registers of the tree. The held words are, and count in it. The port registers are the registers at the far end of a timed
 path from an input or to an output, as sign-off counts them. Reset
 synchronizers, whose ports have no launching clock, and clock gates on port
 paths are not among them.
 
 The measured columns below are in ps, from the clock report (``make
-clock-report``) on the final layout of commit 91daf63. The shift mode gives the
+clock-report``) on the final layout of commit 8bbfda9. The shift mode gives the
 same figures. A memory's figure is its clock arrival less the mean arrival of the
 ``clk`` registers, so a negative figure is a lead.
 
 ========================================= ====== ======================== ====== ====== ======
 Item                                      Limit  Plan                     SS     TT     FF    
 ========================================= ====== ======================== ====== ====== ======
-Insertion delay of ``clk``                350 ps 300 ps                   283.5  220.2  188.2 
-Skew of ``clk``                           80 ps  as the tree builder      38.9   26.4   21.9  
-                                                 gives it                                     
-Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      29.6   20.7   15.8  
+Insertion delay of ``clk``                350 ps 300 ps                   310.3  243.8  209.9 
+Skew of ``clk``, held words               80 ps  as the tree builder      66.3   50.3   43.9  
+included                                         gives it                                     
+Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      25.3   16.9   12.4  
                                                  shift, sign-off allows                       
                                                  55 ps                                        
 Port registers of ``ring_clk``            45 ps  62 in func, 63 in shift, 3.1    1.6    2.8   
 from the mean                                    sign-off allows 500 ps                       
-Mean register arrival of ``clk``                                          274.9  214.5  183.4 
-Held words from the mean, latest          none   at most 6 buffers        78.5   63.1   55.7  
+Mean register arrival of ``clk``                                          271.3  211.7  181.0 
+Held words from the mean, latest                 60 ps at SS, placement   39.0   32.0   28.9  
 Memory clocks from the register mean      none   70 ps early at SS                            
-``gen_bank[0].u_bank.u_mem_high.u_macro``                                 -36.0  -21.7  -13.6 
-``gen_bank[0].u_bank.u_mem_low.u_macro``                                  -35.4  -21.1  -13.0 
-``gen_bank[1].u_bank.u_mem_high.u_macro``                                 -61.7  -40.1  -28.6 
-``gen_bank[1].u_bank.u_mem_low.u_macro``                                  -65.1  -43.5  -31.9 
-``gen_bank[2].u_bank.u_mem_high.u_macro``                                 -33.5  -19.1  -11.1 
-``gen_bank[2].u_bank.u_mem_low.u_macro``                                  -34.4  -20.0  -11.9 
-``gen_bank[3].u_bank.u_mem_high.u_macro``                                 -64.4  -42.1  -30.1 
-``gen_bank[3].u_bank.u_mem_low.u_macro``                                  -66.5  -44.1  -32.1 
-``gen_bank[4].u_bank.u_mem_high.u_macro``                                 -57.5  -41.4  -32.7 
-``gen_bank[4].u_bank.u_mem_low.u_macro``                                  -61.5  -45.3  -36.4 
-``gen_bank[5].u_bank.u_mem_high.u_macro``                                 -63.4  -46.9  -38.0 
-``gen_bank[5].u_bank.u_mem_low.u_macro``                                  -64.8  -48.3  -39.3 
-``gen_bank[6].u_bank.u_mem_high.u_macro``                                 -56.3  -42.8  -35.4 
-``gen_bank[6].u_bank.u_mem_low.u_macro``                                  -57.2  -43.7  -36.3 
-``gen_bank[7].u_bank.u_mem_high.u_macro``                                 -64.4  -47.1  -37.8 
-``gen_bank[7].u_bank.u_mem_low.u_macro``                                  -68.3  -51.0  -41.6 
-``u_update.u_plru.u_macro``                                               -76.2  -58.1  -48.4 
+``gen_bank[0].u_bank.u_mem_high.u_macro``                                 -34.4  -20.3  -12.4 
+``gen_bank[0].u_bank.u_mem_low.u_macro``                                  -34.0  -20.0  -12.1 
+``gen_bank[1].u_bank.u_mem_high.u_macro``                                 -58.8  -38.0  -26.9 
+``gen_bank[1].u_bank.u_mem_low.u_macro``                                  -62.3  -41.4  -30.2 
+``gen_bank[2].u_bank.u_mem_high.u_macro``                                 -32.5  -18.4  -10.5 
+``gen_bank[2].u_bank.u_mem_low.u_macro``                                  -33.4  -19.3  -11.4 
+``gen_bank[3].u_bank.u_mem_high.u_macro``                                 -61.7  -40.1  -28.5 
+``gen_bank[3].u_bank.u_mem_low.u_macro``                                  -63.3  -41.6  -30.0 
+``gen_bank[4].u_bank.u_mem_high.u_macro``                                 -53.1  -38.0  -29.7 
+``gen_bank[4].u_bank.u_mem_low.u_macro``                                  -57.1  -41.8  -33.4 
+``gen_bank[5].u_bank.u_mem_high.u_macro``                                 -60.7  -45.0  -36.6 
+``gen_bank[5].u_bank.u_mem_low.u_macro``                                  -61.6  -45.9  -37.5 
+``gen_bank[6].u_bank.u_mem_high.u_macro``                                 -52.1  -39.8  -33.0 
+``gen_bank[6].u_bank.u_mem_low.u_macro``                                  -53.1  -40.8  -33.9 
+``gen_bank[7].u_bank.u_mem_high.u_macro``                                 -61.3  -44.8  -36.0 
+``gen_bank[7].u_bank.u_mem_low.u_macro``                                  -65.2  -48.7  -39.8 
+``u_update.u_plru.u_macro``                                               -71.7  -54.5  -45.4 
 ========================================= ====== ======================== ====== ====== ======
 
-The north banks 0 and 2 lead by only 34 to 36 ps at SS, because the tree nets
-near them arrive late. Their held words carry five buffers each instead.
+The north banks 0 and 2 lead by only 32 to 34 ps at SS, because the tree nets
+near them arrive late, and a far net costs more in wire than it gains. Their
+held words carry three buffers each, as many as the skew bound allows, and the rest of
+their write data is padded by the hold repair.
 
 Budgets
 -------
@@ -257,8 +261,8 @@ Budgets
 ================= ==================================================================
 Item              Plan
 ================= ==================================================================
-Cells             41,600 placed, taps and fill aside, as measured on the final layout of
-                  commit 91daf63 (41,604), where the statement of work estimated 48,000.
+Cells             42,100 placed, taps and fill aside, as measured on the final layout of
+                  commit 8bbfda9 (42,097), where the statement of work estimated 48,000.
                   ``REGION_ENTRIES`` is 80, the largest allowed size
 Vt                LVT unrestricted, SLVT at most 32% of the cells
 IR drop           3% per rail, with each ``fakeram_256x128`` at 4 mW. The Liberty view

@@ -6,14 +6,14 @@ were counted by the endpoints that they delay (``make hold-report``, with the
 script of commit 3d37a4a, on that commit's layout rebuilt in a scratch folder):
 
 =================================== =========== ===========
-Endpoint class                      4a600f2     this record
+Endpoint class                      4a600f2     8bbfda9
 =================================== =========== ===========
-Scan inputs (``SI``)                6,010       1,864
-Memory write data (``wd_in``)       1,366       154
-Memory address (``addr_in``)        0           6
-Register data (``D``)               300         222
-Ports and mixed                     80          23
-All hold cells                      7,756       2,269
+Scan inputs (``SI``)                6,010       1,881
+Memory write data (``wd_in``)       1,366       830
+Memory address (``addr_in``)        0           5
+Register data (``D``)               300         241
+Ports and mixed                     80          32
+All hold cells                      7,756       2,989
 =================================== =========== ===========
 
 Causes
@@ -39,16 +39,22 @@ merged through one AND-OR into ``wd_in``, whose hold requirement is 50 ps. The
 memories were hung three tree levels above their nearest leaf, which gave leads
 of -13 to +78 ps (SS), so some banks needed three hold cells a bit. Now each pair
 of memories shares one buffer, fed from the tree net whose timed arrival comes
-nearest a 70 ps lead, and where the lead falls short (the north banks reach only
-12 to 65 ps, as the nets near them arrive late) the held words' clock gate gets
-up to six clock buffers. The buffers stop while the read data from the memories
-into the held words keeps 16 ps over the target at SS, where the memories'
-clock-to-output is 196 ps at every corner.
+nearest a 70 ps lead; the south banks reach 53 to 65 ps, the north banks 32 to
+63 ps, as the nets near banks 0 and 2 arrive late and a far net costs more in
+wire than it gains. Where the lead falls short, the held words' clock gate gets
+clock buffers. A first version allowed six, which left 154 cells on the write
+data but clocked the held words of the north banks 78.5 ps after the register
+mean, and sign-off measured 108.8 ps of clock skew at SS (commit 91daf63), over
+the specification's 80 ps. A buffer is now added only while the held words stay
+within 60 ps of the mean on the placement's estimate (39.0 ps after routing,
+skew 66.3 ps), and while the read data into them keeps 15 ps over the target at
+SS, where the memories' clock-to-output is 196 ps at every corner. The write data
+that this leaves short is padded by the hold repair (830 cells).
 
 Margins. Hold was repaired to 15 ps at the tree and on the global routes, to
 cover what detailed routing takes back. It is now repaired to 5 ps at the tree,
 12 ps on the global routes and 12 ps in a new post-route stage on the extracted
-routes (flow/eco.tcl), which adds what detailed routing took (1,412 cells here).
+routes (flow/eco.tcl), which adds what detailed routing took (1,393 cells here).
 
 Floor
 -----
@@ -57,27 +63,33 @@ The memories' requirement leaves a window for each bank: write data needs the
 held words clocked at least 50 ps + 10 ps uncertainty + 12 ps margin - 25 ps of
 clock-to-output and AND-OR = 47 ps after the memories at FF, and read data into
 the held words needs them at most 196 ps - 10 ps - 7 ps hold - 12 ps = 167 ps
-after the memories at SS. Every bank fits the window with clock buffers alone,
-so the memories need no hold cells in principle; the 160 left on their inputs
-are bits whose AND-OR sits far from the pin. The scan inputs keep a floor of
-their own: 1,231 hops on one net end under 15 ps after routing, and those under
-the 12 ps margin take one delay cell each.
+after the memories at SS. With a 70 ps lead every bank fits the window with no
+delay of its held words and no hold cell. The floor on the write data is set by
+the banks whose lead falls short: their held words may be clocked at most about
+60 ps after the mean before the skew bound binds, so a bank with a lead of 33 ps
+at SS (about 12 ps at FF) is short by 10 to 20 ps at FF on most bits, one delay
+cell each, which is what the 830 cells on the north banks' write data are. The
+scan inputs keep a floor of their own: 1,250 hops on one net end under 15 ps
+after routing, and those under the 12 ps margin take one delay cell each.
 
 Results
 -------
 
 ============================== =============== ===============
-Figure                         4a600f2         this record
+Figure                         4a600f2         8bbfda9
 ============================== =============== ===============
-Setup, flow, SS                +102.9 ps       +123.5 ps
+Setup, flow, SS                +102.9 ps       +108.8 ps
 Hold, flow, FF                 +10.7 ps        +13.5 ps
-Hold cells                     7,756           2,269
-Buffers and delay cells        11,502          6,284
-Cells (taps and fill aside)    46,818          41,604
-Global route edges over        78              39
+Clock skew, SS, own report     36.3 ps         66.3 ps
+Hold cells                     7,756           2,989
+Buffers and delay cells        11,502          6,727
+Cells (taps and fill aside)    46,818          42,097
+Global route edges over        78              32
 reserve
 ============================== =============== ===============
 
 The flow's figures come from its own extraction after the final stage. The
 sign-off figures of the same layout are in the run table. The scratch builds
-named here were made from the same placement and are not kept.
+named here were made from the netlist of the same commit and are not kept. The
+skew rose because the held words are clocked later; the memories, clocked early
+on purpose, are no registers of the tree and do not count in it.

@@ -2,7 +2,10 @@ The project's own checks on broken inputs
 =========================================
 
 Each check that the project writes was run once on an input broken on purpose,
-to see it fail. None of the broken inputs is kept.
+to see it fail. The broken inputs of this first round were not kept. A bad
+input for each own check now stands in ``tests/cases/``, and sign-off's faults
+check plants each in a copy of the project and sees the check fail (entries
+``[[fault]]`` of ``signoff/btb.toml``, two of them only at a release).
 
 =========================== ========================================= ===============================================
 Check                       Broken input                              Result

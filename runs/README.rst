@@ -21,6 +21,8 @@ cf63936    detailed place   38,202      -8.3       -16.6     n/a       n/a      
 cf074ed    make signoff     44,506      +110.8     0         +6.9      71 edges, 1 trk  0        6,819         `First sign-off`_
 4a600f2    sign-off (pass)  46,818      +93.0      0         +11.2     78 edges, 1 trk  0        6,960         `Hold margin`_
 7dea0ec    make signoff     46,818      +93.0      0         +11.2     78 edges, 1 trk  0        6,960         `Hold margin`_
+91daf63    layout checks    41,604      +131.8     0         +12.9     39 edges, 1 trk  0        6,642         `Hold at its cause`_
+8bbfda9    sign-off (pass)  42,097      +112.2     0         +12.9     32 edges, 1 trk  0        6,700         `Hold at its cause`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for
@@ -31,3 +33,14 @@ detailed routing, with none over the physical track count.
 .. _First route: 03_first_route.rst
 .. _First sign-off: 04_first_signoff.rst
 .. _Hold margin: 06_hold_margin.rst
+.. _Hold at its cause: 08_hold_at_cause.rst
+
+Other records: the clock measurement (`07_clock_measurement.rst`_), the worst
+paths and the congestion reading (`09_worst_paths.rst`_) and the hand-off view
+checks (`10_handoff_checks.rst`_). The 91daf63 row ran every layout check and
+passed them, but its clock skew of 108.8 ps at SS, held words included, was over
+the specification's 80 ps; the 8bbfda9 layout bounds it.
+
+.. _07_clock_measurement.rst: 07_clock_measurement.rst
+.. _09_worst_paths.rst: 09_worst_paths.rst
+.. _10_handoff_checks.rst: 10_handoff_checks.rst

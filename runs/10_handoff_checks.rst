@@ -61,12 +61,25 @@ and 34.6 pF of coupling, sign-off's 38.2 pF and 47.4 pF, and the median net is
 16% higher in the flow's file. The check fails at its 2% bar and stays in as a
 miss. The hand-off SPEF is the one that the timing views were written from, so
 the views and the SPEF agree with each other, but neither agrees with the
-parasitics that sign-off times. The cause was not found.
+parasitics that sign-off times.
+
+The cause is the extractor: the final stage's SPEF comes from the router's own
+extraction, sign-off's from OpenROAD's with the platform's rules and via
+resistances. Since commit 28efe76 the hand-off SPEF is extracted from the final
+DEF by OpenROAD with those rules (``flow/extract.tcl``), and the timing views and
+their reference sessions are timed on it. On the layout of commit 8bbfda9 the
+check passes: 44,939 nets and 86.196 pF at each corner, +0.00% against sign-off's
+extraction. The layout stages still time on the router's extraction, which
+reads about 6% more capacitance; their slack was within 20 ps of sign-off's on
+that layout (setup +108.8 ps by the flow, +112.2 ps by sign-off; hold +13.5 ps and
++12.9 ps).
 
 Broken inputs
 -------------
 
-Each check was run once on an input broken on purpose. None of them is kept.
+Each check was run once on an input broken on purpose. None of these is kept;
+the one kept for sign-off's faults check is the swapped corner of the timing
+views (``tests/cases/corner_swap.py``).
 
 ========================= ============================================ ==============================================
 Check                     Broken input                                 Result

@@ -11,47 +11,62 @@ clear. The block is built in ASAP7 at 900 MHz as one flat layout of standard
 cells and 17 SRAM macros (sixteen `fakeram_256x128` for the data array, one
 `fakeram_256x64` for the pseudo-LRU state).
 
+**Release 1.0.** The figures below are from the layout of commit 8bbfda9, judged
+by the whole sign-off run recorded at commit c4e299e (`signoff run
+signoff/btb.toml --record`, [runs/signoff.csv](runs/signoff.csv)) and by the
+project's own scripts on the same layout. The release runs from a clean clone are
+listed in [doc/release.rst](doc/release.rst).
+
 ![Routed layout](doc/layout.png)
 
 ## Targets and results
 
-Figures are from the sign-off run at commit 4a600f2 (`signoff run signoff/btb.toml`,
-recorded in [runs/signoff.csv](runs/signoff.csv)) and from the project's own scripts on the
-same layout. SRAM timing and power rest on the typical-only memory views, so the figures
-that involve the memories are estimates.
+SRAM timing and power rest on the typical-only memory views, so the figures that
+involve the memories are estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | setup slack +0.093 ns | sign-off `slack` |
-| Hold, fast corner FF, 10 ps hold uncertainty | 0 ns | hold slack +0.011 ns | sign-off `slack` |
+| Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | setup slack +112.2 ps | sign-off `slack` |
+| Hold, fast corner FF, 10 ps hold uncertainty | 0 ns | hold slack +12.9 ps (both modes) | sign-off `slack` |
 | Modes | func and shift | both timed at SS, TT and FF, all pass | sign-off `slack` |
-| Insertion delay of `clk` | 350 ps | 277.9 ps (SS), 220.5 ps (TT), 191.6 ps (FF) | `make clock-report` |
-| Clock skew of `clk` | 80 ps | 36.3 ps (SS), 32.5 ps (TT), 32.2 ps (FF) | `make clock-report` |
-| Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 16.0 ps (own script, SS), 16.0 ps (sign-off) | `make clock-report`, sign-off `clocks` |
+| Insertion delay of `clk` | 350 ps | 310.3 ps (SS), 243.8 ps (TT), 209.9 ps (FF) | `make clock-report` |
+| Clock skew of `clk`, held words included | 80 ps | 66.3 ps (SS), 50.3 ps (TT), 43.9 ps (FF); sign-off 64.6 ps (SS) | `make clock-report`, sign-off `clocks` |
+| Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 25.3 ps (own script, SS), 25.7 ps (sign-off) | `make clock-report`, sign-off `clocks` |
 | Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns | as stated | met, ports timed from the mean arrival | sign-off `sdc`, `slack` |
-| SLVT share of cells | 32% | 1.21% (565 of 46,818) | `make vt-share` |
-| Outline | 1.5:1 at 54% | core 283.392 x 190.080 um (1.491:1) at 54.0%, die 287.712 x 194.400 um | `make check-floorplan` |
+| SLVT share of cells | 32% | 1.44% (606 of 42,097) | `make vt-share` |
+| Outline | 1.5:1 at 54%, die 55,931.2 um2 | core 283.392 x 190.080 um (1.491:1), die 287.712 x 194.400 um = 55,931.2 um2 | `make check-floorplan`, sign-off `goals` |
 | Signal layers | M1 to M7, M8 and M9 power | met | sign-off `routing`, `make check-floorplan-final` |
-| Static IR drop per rail | 3% | 0.52% (3.6 mV), fed at the block's M9 supply pins | sign-off `ir` |
+| Static IR drop per rail | 3% | 0.57% (4.0 mV), fed at the block's M9 supply pins | sign-off `ir` |
+| Power | none | 70.9 mW with every 256x128 macro charged 4 mW; about 18 mW on the workload (see below) | sign-off `power`, integration guide |
 | Pins: fetch and prediction north, updates east, ring west, clock at the south-west corner | as stated | met | `make check-floorplan` |
 | Lookup latency | 5 cycles | 5 | testbench, `FIGURE lookup_latency_cycles` |
 | Capacity | 16,384 entries | 16,384 | testbench, `FIGURE capacity_entries` |
 | Throughput | 1 lookup a cycle | 1,000 lookups per 1,000 cycles | testbench, `FIGURE lookups_per_kcycle` |
-| Cells | about 48,000 placed | 34,482 synthesized, 46,818 in the final layout (taps and fill aside) | synthesis, flow report |
+| Cells | about 48,000 placed (statement of work) | 34,482 synthesized, 42,097 in the final layout (taps and fill aside), 2,989 of them hold cells | synthesis, `make final-report`, `make hold-report` |
 | Scan | full scan, 16 chains | 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated | `make scan-shift` |
-| DRC, LVS | no class beyond a stock block's | pass | sign-off `drc`, `lvs` |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 99.4% of lines and 99.1% of branches (bar 90%) | sign-off `mutants`, `coverage` |
+| DRC, LVS | no class beyond a stock block's | pass; the DRC deck ran on a sample of 116 of the die's 580 windows | sign-off `drc`, `lvs` |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 100% of lines and branches | sign-off `mutants`, `coverage` |
+
+The sign-off power figure charges every `fakeram_256x128` its full 4 mW
+budget, as if it were read in every cycle, so 66.6 mW of the 70.9 mW is the
+macros. The setting is kept so that the IR check sees the largest current. On
+the testbench's workload (a lookup in every cycle, an update in one cycle of
+eight), with the two macros of a bank read per lookup and the others idle at
+0.2 mW, the block draws about 18 mW. The derivation is in the integration guide,
+section Power.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/interface.rst](doc/interface.rst) | Interface specification: ports, lookup and update behaviour, clear, resets, ring protocol |
-| [doc/memory_map.rst](doc/memory_map.rst) | Rebanked memory map on the 256x128 macros |
+| [doc/interface.rst](doc/interface.rst) | Interface specification: ports, lookup and update behaviour, clear, resets, state after reset, ring protocol |
+| [doc/memory_map.rst](doc/memory_map.rst) | Rebanked memory map on the 256x128 macros and the macro accesses of each operation |
 | [doc/ring_registers.rst](doc/ring_registers.rst) | Ring register map |
-| [doc/plan.rst](doc/plan.rst) | Implementation plan: units, pipeline, clocking, floorplan, budgets |
+| [doc/plan.rst](doc/plan.rst) | Implementation plan: units, pipeline, clocking, floorplan, clock tree, budgets |
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
-| [doc/integration.rst](doc/integration.rst) | Notes for chip integration and the hand-off views |
+| [doc/testbench.rst](doc/testbench.rst) | The testbench, its white-box checks and the two mutants that no port shows |
+| [doc/integration.rst](doc/integration.rst) | Integration guide: pins, supplies, clocks, budgets, resets, ring, scan, power, hand-off views, known weaknesses |
+| [doc/release.rst](doc/release.rst) | Release 1.0: views and checksums, what was run and what was not |
 | [runs/](runs/README.rst) | Table of runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | The synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
@@ -66,57 +81,70 @@ generated file; make it a link to a scratch folder before the first run.
 |---|---|
 | `make synth` | Synthesized netlist `build/btb/synth/btb.v` |
 | `make place` | Floorplan, power grid, scan insertion and placement |
-| `make final` | Clock tree, routing, fill, final DEF and GDS in `build/btb/final/` |
-| `make handoff` | GDS, LEF, Liberty for each corner and mode, netlist, SPEF and SDC in `build/btb/handoff/` |
+| `make final` | Clock tree, routing, post-route repair (`eco`), fill, final DEF and GDS in `build/btb/final/` |
+| `make eco ECO_CHANGES="a.tcl b.tcl"` | The post-route stage with a list of edits applied before its repair; `make check-eco` checks its report |
+| `make handoff` | GDS, LEF, Liberty for each corner and mode, netlist, SPEF and SDC in `build/btb/handoff/`; `make handoff-views` refreshes `views/`, `make handoff-checks` checks them |
 | `make signoff` | Rebuilds to GDS, runs `signoff run signoff/btb.toml` and the project's own checks |
-| `bash .ci/run` | The landing test: sign-off on the sources (lock, design, bench, coverage, mutants), the flow through placement with its checks, the equivalence proof of the placed netlist, early sign-off on the placed layout, the floorplan and scan check and the four-state run |
+| `make bench-configs` | Every bench run, white-box checks on, at `REGION_ENTRIES` 48, 64 and 80 |
+| `make hold-report` | Hold cells by the endpoints that they delay |
+| `bash .ci/run` | The landing test: sign-off on the sources (lock, design, bench, coverage, mutants), the bench at three sizes, the flow through placement with its checks, the equivalence proof of the placed netlist, early sign-off on the placed layout, the floorplan and scan check and the four-state run |
 
 Each stage is redone when the content of one of its inputs changes.
 
 ## Status
 
-The RTL is frozen at commit 6e3fb34 with the outline above (core 283.392 x
-190.080 um, die 287.712 x 194.400 um, 54% utilization at the floorplan). After the
-freeze an RTL change needs a reason from a report, a review or a failing test, given
-in its commit.
+The RTL is frozen at commit 6e3fb34 with the outline above. After the freeze an
+RTL change needs a reason from a report, a review or a failing test, given in its
+commit; none was made.
 
-Closed, on the layout of commit 4a600f2:
+Closed, on the layout of commit 8bbfda9:
 
-- `signoff run signoff/btb.toml` gives SIGNOFF PASS in both modes at every corner
-  (28 checks passed, five not applicable: frozen, antenna, rebuilt, levels and faults).
-  `make signoff` from a clean clone of commit 7dea0ec rebuilt everything to GDS and
-  gave SIGNOFF PASS with 29 checks passed (the figures matching runs/signoff.csv) and
-  every own check passing.
-- The project's own checks pass: the scan shift through all 16 chains
-  (`make scan-shift`), the four-state run after reset (`make xprop`), insertion, skew
-  and port-register arrival at every corner and mode (`make clock-report`), the SLVT
-  share (`make vt-share`), and the floorplan and scan targets on the placed and final
-  layouts (`make check-floorplan`, `make check-floorplan-final`). Each was seen to fail
-  on a deliberately broken input (records in [runs/](runs/README.rst)).
-- The testbench confirms the five-cycle latency, the 16,384-entry capacity and one
-  lookup a cycle, and covers every fault of the design review
-  ([doc/design_review.rst](doc/design_review.rst)).
+- `signoff run signoff/btb.toml --record` gives SIGNOFF PASS (30 checks passed;
+  frozen, antenna, levels and record not applicable), with the die-area goal met
+  and the committed hand-off views equal to a rebuild (`rebuilt`).
+- Hold is fixed at its cause ([runs/08_hold_at_cause.rst](runs/08_hold_at_cause.rst)):
+  scan chains ordered by clock arrival after the tree, memory pairs fed at a target
+  lead, the held words' clocks delayed within the skew limit, and hold repaired to
+  its final 12 ps margin only on the extracted routes. Hold cells fell from 7,756 to
+  2,989 and the block from 46,818 to 42,097 cells, with setup at +112.2 ps and hold
+  at +12.9 ps.
+- A post-route ECO stage (`flow/eco.tcl`) repairs setup and hold at SS and FF on the
+  extracted routes, legalizes only new cells, reroutes the touched nets, takes a list
+  of changes and writes a before-and-after report that `make check-eco` judges.
+- The worst paths of each class and the congestion reading are in
+  [runs/09_worst_paths.rst](runs/09_worst_paths.rst). A 2 um halo on the memories'
+  pin sides cut the global route's edges over reserve from 78 to 32.
+- The project's own checks pass: the scan shift through all 16 chains, the
+  four-state run, the clock measurement (counting the same 170 port registers as
+  sign-off), the SLVT share, the floorplan and scan targets, the ECO report, the
+  hand-off views (abstract, timing views, SPEF equal to sign-off's extraction,
+  netlist proved against the RTL) and the bench at `REGION_ENTRIES` 48, 64 and 80.
+  Each has a bad input in `tests/cases/` that sign-off's faults check plants.
+- The testbench checks counter saturation, the versions that a prediction may see
+  under contention, and, in its white-box runs, every macro enable in every cycle
+  and the state after each reset.
 
 Open and known weaknesses:
 
 - The locked limits give a planned size of 96,000 cells, where the statement of work
-  estimates 48,000. The figure only bounds the synthesized netlist (1.5 times), which
-  it meets at 34,482, and the final layout holds 46,818 cells with `REGION_ENTRIES` at its
-  largest allowed value, 80.
-- Hold slack at the fast corner is +11.2 ps after repair to a 15 ps margin, for
-  7,700 hold cells, most of them on the memories' inputs.
+  estimates 48,000. The figure only bounds the synthesized netlist (1.5 times), so no
+  pending row can stand for it. The plan now gives the measured 42,100.
+- Two mutants survive sign-off (a queue entry's clock-gate reset term, and one
+  macro's chip enable stuck at 1). No port shows either in any cycle; the four-state
+  run and the white-box bench catch them ([doc/testbench.rst](doc/testbench.rst)).
 - The memories have typical-only timing and power views, so every figure that
   involves them is an estimate. The IR drop is fed at the block's own M9 supply pins,
-  so the top's grid adds its drop to the 0.52% measured here.
-- Global routing leaves 78 gcell edges one track over the capacity that it reserves
-  for detailed routing, with none over the physical track count. Detailed routing
-  closes with no marker.
-- Two mutants survive (a queue entry's clock-gate reset term, and one macro's chip
-  enable stuck at 1). Neither changes a port in any cycle.
-- The project's clock script counts 155 port registers where sign-off counts 170,
-  so its port-register figure may leave some out. Sign-off's own figure (16.0 ps)
-  passes.
-- The testbench's prediction check allows a window of versions of a set under
-  contention, counter saturation is not tested, and the 9-bit-tag configuration
-  (64 or fewer region entries) is not simulated, since the bench cannot change
-  the parameter.
+  so the top's grid adds its drop to the 0.57% measured here.
+- Sign-off's DRC deck runs on a sample of 116 of the 580 windows of the die; the
+  rest was checked only by the router's own rules. The top's DRC must cover the block.
+- The north banks' memories lead the registers by 32 to 34 ps at SS, short of the
+  planned 70 ps, so 830 hold cells remain on their write data; 1,881 more sit on scan
+  hops that the 12 ps margin catches.
+- 32 gcell edges stay one track over the global router's reserve beside the south
+  memories' pin columns; detailed routing closes with no marker.
+- The hand-off abstract obstructs M1 to M7 over the whole block, edge pins included,
+  and the timing views carry no OCV derate in their delay arcs (integration guide,
+  Limits of the views).
+- The prediction check leaves free only the cycle in which an update becomes
+  visible within the specification's bounds. All six status counters are saturated
+  only by `make bench-configs`; sign-off's own run saturates one.

@@ -88,8 +88,22 @@ Global route edges over        78              32
 reserve
 ============================== =============== ===============
 
-The flow's figures come from its own extraction after the final stage. The
-sign-off figures of the same layout are in the run table. The scratch builds
+Sign-off's own figures (whole runs, ``--record``; the run of 4a600f2 recorded
+only the worst over both modes):
+
+============================== =============== ===============
+Sign-off figure                4a600f2         8bbfda9
+============================== =============== ===============
+Setup, func, SS                +93.0 ps        +112.2 ps
+Setup, shift, SS               not recorded    +773.4 ps
+Hold, func, FF                 +11.2 ps (both  +12.9 ps
+                               modes)
+Hold, shift, FF                                +12.9 ps
+Clock skew, SS                 not recorded    64.6 ps
+Cells (placed)                 46,818          42,097
+============================== =============== ===============
+
+The flow's figures come from its own extraction after the final stage. The scratch builds
 named here were made from the netlist of the same commit and are not kept. The
 skew rose because the held words are clocked later; the memories, clocked early
 on purpose, are no registers of the tree and do not count in it.

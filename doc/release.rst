@@ -73,7 +73,22 @@ sample, limits of the views).
 Release runs
 ------------
 
-The release commit is checked from clean clones, with an empty ``build/``:
-``make signoff`` (rebuild to GDS, whole sign-off run and every own check),
-``signoff run signoff/btb.toml --release --record`` on that build, whose figures
-are the ones in ``runs/signoff.csv``, and the landing test ``.ci/run``.
+The release was checked from clean clones of commit cb31274, with an empty
+``build/``. Later commits change only documents.
+
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make signoff``                                        SIGNOFF PASS, 30 passed (lock not applicable,
+                                                        as that clone had no locked copy beside it),
+                                                        and all ten own checks pass; 47 minutes
+``signoff run signoff/btb.toml --release``, same build  SIGNOFF PASS, 31 passed, faults 9 of 9 and
+                                                        record 19 of 19 within 2% of
+                                                        ``runs/signoff.csv``; 37 minutes
+``.ci/run`` with an empty ``HOME``                      9 passed, 0 failed; 24 minutes
+======================================================= ==============================================
+
+The rebuilt final DEF had the md5 of the manifest, and its sign-off figures
+equalled those of the recorded run. Sign-off refuses ``--record`` with
+``--release``, so ``runs/signoff.csv`` holds the figures of the whole run on the
+same layout at commit c4e299e, which the release run's ``record`` check matched.

@@ -14,8 +14,10 @@ cells and 17 SRAM macros (sixteen `fakeram_256x128` for the data array, one
 **Release 1.0.** The figures below are from the layout of commit 8bbfda9, judged
 by the whole sign-off run recorded at commit c4e299e (`signoff run
 signoff/btb.toml --record`, [runs/signoff.csv](runs/signoff.csv)) and by the
-project's own scripts on the same layout. The release runs from a clean clone are
-listed in [doc/release.rst](doc/release.rst).
+project's own scripts on the same layout. From clean clones of commit cb31274,
+`make signoff` and `signoff run signoff/btb.toml --release` both gave SIGNOFF PASS
+(31 passed at release) and the landing test passed; see
+[doc/release.rst](doc/release.rst).
 
 ![Routed layout](doc/layout.png)
 
@@ -101,7 +103,9 @@ Closed, on the layout of commit 8bbfda9:
 
 - `signoff run signoff/btb.toml --record` gives SIGNOFF PASS (30 checks passed;
   frozen, antenna, levels and record not applicable), with the die-area goal met
-  and the committed hand-off views equal to a rebuild (`rebuilt`).
+  and the committed hand-off views equal to a rebuild (`rebuilt`). From a clean
+  clone, `make signoff` passed with every own check, and `--release` passed with all
+  nine faults caught and the figures within 2% of the record.
 - Hold is fixed at its cause ([runs/08_hold_at_cause.rst](runs/08_hold_at_cause.rst)):
   scan chains ordered by clock arrival after the tree, memory pairs fed at a target
   lead, the held words' clocks delayed within the skew limit, and hold repaired to

@@ -5,6 +5,8 @@
 #
 #   tools/bench.sh OUT REGION_ENTRIES [JOBS] [-- "+extra run" ...]
 #
+# DESIGN_JSON names another design description, such as the ECO's patched copy.
+#
 # A run passes, as in sign-off, when it exits 0, prints no BENCH FAIL and no
 # %Error, and its last line is BENCH PASS. Logs are OUT/run.NAME.log.
 set -uo pipefail
@@ -17,10 +19,11 @@ shift 3 2>/dev/null || shift $#
 extra=("$@")
 
 mkdir -p "$out"
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
-read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')"
-period=$(python3 -c 'import json; print("%g" % json.load(open("design.json"))["clocks"][0]["period_ns"])')
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+design=${DESIGN_JSON:-design.json}
+read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["files"]))')"
+read -r -a bench <<< "$(python3 -c 'import json; print(" ".join(json.load(open("'"$design"'"))["bench"]["files"]))')"
+period=$(python3 -c 'import json; print("%g" % json.load(open("'"$design"'"))["clocks"][0]["period_ns"])')
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("'"$design"'"))["bench"]["plusargs"]))')
 runs+=("${extra[@]}")
 
 start=$SECONDS

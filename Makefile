@@ -75,6 +75,7 @@ endif
 -include flow/handoff.mk
 -include flow/docs.mk
 -include tb/bench.mk
+-include eco/eco.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place
@@ -131,19 +132,21 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
-signoff: final handoff
+signoff: final handoff eco1-handoff
 	@mkdir -p build/signoff
 	@results=(); failed=0; \
-	signoff run signoff/$(top).toml --out build/signoff/$(top) -j 8 2>&1 | tee build/signoff/$(top).log || true; \
-	verdict=$$(tail -1 build/signoff/$(top).log); \
-	if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off: $$verdict"); \
-	else results+=("FAIL  sign-off: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
-	for check in $(signoff_checks); do \
+	for config in $(top) $(top)_eco1; do \
+	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 2>&1 | tee build/signoff/$$config.log || true; \
+	  verdict=$$(tail -1 build/signoff/$$config.log); \
+	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict"); \
+	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
+	done; \
+	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop eco1-bench-configs; do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check"); \
 	  else results+=("FAIL  $$check"); failed=$$((failed + 1)); fi; \
 	done; \
 	echo "=== summary"; \
 	printf '%s\n' "$${results[@]}"; \
-	echo "$$failed of $$(( $(words $(signoff_checks)) + 1 )) failed"; \
+	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks)) + 4 )) failed"; \
 	[ $$failed -eq 0 ]

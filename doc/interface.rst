@@ -106,7 +106,8 @@ no candidate, ``pred_hit``, ``pred_position`` and ``pred_target`` are 0. Otherwi
 the candidate with the smallest slot is chosen (the lowest way number among
 equal slots), ``pred_hit`` is 1, ``pred_position`` is its slot and ``pred_target``
 is ``{region value, low target, 2'b00}`` of that way. While ``pred_valid`` is 0,
-``pred_hit``, ``pred_position`` and ``pred_target`` are 0.
+``pred_hit``, ``pred_position`` and ``pred_target`` are 0. They are also 0 in a
+prediction to which ``DISABLE.PREDICTION`` applies (see `Disable`_).
 
 ``fetch_ready`` is 1 in every cycle except:
 
@@ -125,7 +126,8 @@ Resolved branches are accepted into a 16-entry queue and processed one at a
 time, in the order accepted. ``upd_ready`` is 0 while the queue cannot take
 another branch, during a core reset and the clear that follows it, and during
 a clear requested over the ring. A branch accepted while ``upd_ready`` is 1 is
-never lost except by a reset or a clear (see `Clear`_).
+never lost except by a reset or a clear (see `Clear`_), or while learning is
+turned off (see `Disable`_).
 
 Processing a branch compares its set, tag and slot (from ``upd_pc``) with the
 eight ways of its set. The branch hits when a valid way holds the same tag and
@@ -232,6 +234,7 @@ Update and reclaim on one set   Never interleaved; the order between them is fre
 Lookup after a region is freed  A lookup that read a way before its region entry
                                 was freed returns the old target
 Clear and traffic               See `Clear`_
+``DISABLE`` write and traffic   See `Disable`_
 Ring request during core reset  Answered with an error (see `Configuration ring`_)
 =============================== =====================================================
 
@@ -255,6 +258,58 @@ check with it, is the cycle in which an update becomes visible between these
 bounds: three to 12 cycles after acceptance with the queue empty, and with no
 stated bound when branches queue up or lookups hold the bank, beyond one stall
 cycle for every 16 cycles that an update waits.
+
+With ``DISABLE`` in use, a branch dropped by ``LEARNING`` is no update: it makes
+no version and rules none out. A prediction to which ``PREDICTION`` applies is
+checked to be all zero and shows nothing about its set, so it rules no version
+out. Where the bench does not know the write edge, each prediction and each
+branch between the write's request and its response may follow either setting,
+with one change in the order given in `Disable`_.
+
+Disable
+-------
+
+The ring register ``DISABLE`` (release 1.1) turns predictions and learning off
+for debug. Its two fields act on their own or together, each from the cycle
+that the table below gives.
+
+While ``DISABLE.PREDICTION`` is 1, lookups are accepted, the banks are read and
+every accepted lookup is answered five cycles later as usual, but every
+prediction has ``pred_hit``, ``pred_position`` and ``pred_target`` at 0, as for
+a lookup with no candidate.
+
+While ``DISABLE.LEARNING`` is 1, ``upd_ready`` follows its usual rule and every
+branch accepted is dropped at the port. A dropped branch does not enter the
+queue and changes no way, replacement state, region entry, count or counter,
+nor ``STATUS``. Branches accepted before, in the queue or in process, are
+processed as usual, and a clear still discards those not yet processed.
+
+A write to ``DISABLE`` changes the register at one rising edge of ``clk``, the
+write edge, after the request has arrived on ``ring_in`` and before the
+response leaves on ``ring_out``. Let the write edge end cycle ``w``:
+
+============================ =================================================
+Transfer                     Setting that applies
+============================ =================================================
+Prediction driven in cycle   The new ``PREDICTION`` from cycle ``w + 2`` on, the
+                             old one up to cycle ``w + 1``, whenever its lookup
+                             was accepted
+Branch accepted at the edge  The new ``LEARNING`` from the edge that ends cycle
+that ends a cycle            ``w + 1`` on, the old one up to the edge that ends
+                             cycle ``w``
+============================ =================================================
+
+A lookup accepted at the edge that ends cycle ``w - 3`` or later is therefore
+answered with the new setting, although it was in flight when the write took
+effect. The write edge is not visible at the ports. Seen from there, every
+prediction driven and every branch accepted before the request arrives follows
+the old setting, and every one after the response has left follows the new one,
+unless a core reset intervenes. In between, each field changes once: in
+acceptance order for branches, and in the order driven for predictions, with
+``LEARNING`` reaching branches one cycle before ``PREDICTION`` reaches
+predictions. A core reset sets both fields to 0 like the other core registers,
+so a write performed just before a core reset can be answered with success and
+yet leave ``DISABLE`` at 0.
 
 Clear
 -----
@@ -359,7 +414,8 @@ Region table            every count at 0 (a clear does the same)      every valu
                                                                       queue
 Core registers          command registers, event pulses, discard      nothing
                         amount, the six counters, the handshake
-                        state at 0 and ``core_busy`` at 1
+                        state and ``DISABLE`` (release 1.1) at 0,
+                        and ``core_busy`` at 1
 Ring node               request held, ``ring_req``, answer ready,     nothing
                         ``ring_out_valid`` and ``ring_out_data`` at 0
 Memories                the clear after a core reset writes every     nothing

@@ -25,6 +25,7 @@ Address      Name                     Access Content
 0x07         ``RECLAIMS``             R      Region reclaims completed
 0x08         ``UPDATES_APPLIED``      R      Branches processed
 0x09         ``LOOKUP_STALLS``        R      Cycles in which an update held off lookups
+0x0A         ``DISABLE``              RW     Prediction and learning off (release 1.1)
 0x40 + i     ``REGION_VALUE[i]``      R      Region entry i, target bits 45 to 14
 0x90 + i     ``REGION_STATE[i]``      R      Region entry i, count and upper bits
 ============ ======================== ====== ===========================================
@@ -32,6 +33,11 @@ Address      Name                     Access Content
 ``i`` runs from 0 to ``REGION_ENTRIES - 1``. Every other address is unmapped.
 A request to an unmapped address, a write to a read-only register and a read
 of ``CONTROL`` are answered with an error.
+
+``DISABLE`` is new in release 1.1. Release 1.0 answers every request to 0x0A
+with an error. Software can tell the releases apart by reading ``DISABLE``
+after a read of ``ID`` has succeeded, with no clear requested since, because
+both releases answer every request with an error during a reset or a clear.
 
 Register fields
 ---------------
@@ -83,6 +89,21 @@ Bits    Field             Meaning
 ======= ================= ===============================================
 15:0    ``COUNT``         Events counted since the last core reset
 ======= ================= ===============================================
+
+``DISABLE`` (0x0A)
+
+======= ================= ===============================================
+Bits    Field             Meaning
+======= ================= ===============================================
+0       ``PREDICTION``    1: every prediction has ``pred_hit`` at 0
+1       ``LEARNING``      1: accepted branches are dropped
+======= ================= ===============================================
+
+Both fields are 0 after a core reset. A clear, requested over the ring or
+following a reset, leaves them as they are, and so does a ring reset. Reads
+return the value written last since the last core reset, or 0 if none was,
+with bits 31 to 2 at 0. Writes ignore bits 31 to 2. The interface specification gives the cycle from which a write
+applies to lookups and to branches.
 
 ``REGION_VALUE[i]`` (0x40 + i)
 

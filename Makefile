@@ -141,12 +141,12 @@ signoff: final handoff eco1-handoff
 	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict"); \
 	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
 	done; \
-	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop eco1-bench-configs; do \
+	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop; do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check"); \
 	  else results+=("FAIL  $$check"); failed=$$((failed + 1)); fi; \
 	done; \
 	echo "=== summary"; \
 	printf '%s\n' "$${results[@]}"; \
-	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks)) + 4 )) failed"; \
+	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks)) + 3 )) failed"; \
 	[ $$failed -eq 0 ]

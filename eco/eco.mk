@@ -45,9 +45,11 @@ eco1-equivalence: eco1-synth
 	$(eco1_make) equivalence
 
 # the routed and repaired 1.0 database is the start
+ifneq ($(LAYOUT_DIR),$(eco_dir))
 $(eco_dir)/route/$(top).odb: build/$(top)/eco/$(top).odb
 	@mkdir -p $(@D)
 	cp $< $@
+endif
 
 eco1: eco1-synth $(eco_dir)/route/$(top).odb
 	$(eco1_make) final
@@ -68,4 +70,7 @@ eco1-xprop: eco1-src
 	DESIGN_JSON=$(eco_design) XPROP_OUT=$(eco_dir)/xprop $(XPROP_RUN)
 
 eco1-bench-configs: eco1-src
-	$(MAKE) --no-print-directory bench_work=build/bench-work-eco1 bench-configs DESIGN_JSON=$(eco_design)
+	DESIGN_JSON=$(eco_design) $(MAKE) --no-print-directory bench_work=build/bench-work-eco1 bench-configs-one-design
+
+# make bench-configs runs the patched copy after 1.0
+bench-configs: eco1-bench-configs

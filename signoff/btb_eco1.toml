@@ -10,8 +10,22 @@ gds = "build/eco1/final/btb.gds"
 [frozen]
 start = "build/btb/final/btb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill is placed again after the edits, and the cells of the edits and of their repair stand where fill stood"
+except = ["u_regs.command_learning$_SDFF_PP0_", "u_regs.disable_learning$_SDFFE_PP0P_", "u_regs.disable_prediction$_SDFFE_PP0P_", "u_ring.ring_wdata[1]$_DFF_P_"]
+reason = "the four registers of the DISABLE function are new sinks of the clock tree, on the nets of their neighbours; no clock cell is added or moved"
+
+# the ECO's own targets; runs/11_eco1_disable.rst derives each bound
+[[goal]]
+figure = "cells_added"
+min = 24
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 68
 
 [[mode]]
 name = "func"

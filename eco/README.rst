@@ -50,9 +50,9 @@ drives its complement on QN, as synthesis maps every other register.
 ========================== ========================= =========================================
 Group                      Cells                     Function
 ========================== ========================= =========================================
-Ring write data bit 1      ``SDFHx1``                ``ring_wdata[1]`` from the input buffer of
-                                                     ``ring_in_data[1]``, under the request
-                                                     gate like bit 0
+Ring write data bit 1      ``SDFHx1``, ``HB1``       ``ring_wdata[1]`` from the input buffer of
+                                                     ``ring_in_data[1]`` through a hold cell,
+                                                     under the request gate, like bit 0
 Command register           ``SDFHx1``, ``NOR2``      ``command_learning`` = ring write data
                                                      bit 1 and not reset, clocked by the
                                                      command gate like ``command_clear``
@@ -66,11 +66,13 @@ Read-back (bits 0 and 1)   ``INV``, ``NOR3`` and     ``core_rdata[b]`` D gains t
                            ``OR2`` each              read of 0x0A
 Error                      ``AND2``                  ``core_error`` D is 0 for 0x0A
 Prediction gate            ``INV``, ``OR2``          the inverted ``show`` net is forced to 1
-Queue gate                 ``AND2``                  the ``upd_ready_reg`` input of the push
-                                                     AND is 0 while learning is off
+Queue gate                 ``BUFx4f`` twice,         the ``upd_ready_reg`` input of the push
+                           ``AND2``                  AND is 0 while learning is off; the
+                                                     buffers carry the bit from the register
+                                                     block, one beside it and one half way
 ========================== ========================= =========================================
 
-That is 4 flip-flops and 19 gates. The register-block cells and
+That is 4 flip-flops and 22 other cells. The register-block cells and
 ``ring_wdata[1]`` go into free sites beside the command, answer and request
 registers on the west side of the core. The
 inverter and OR2 of the prediction gate go beside the gate that forms the

@@ -185,7 +185,8 @@ set ring_data1_held [new_net eco1_ring_data1_held]
 add_cell [[$hold_cell getMaster] getName] eco1_ring_data1_hold [location $hold_cell] [list \
   A $ring_data1 Y $ring_data1_held]
 set ring_wdata1_qn [new_net eco1_ring_wdata1_n]
-set ring_wdata1 [add_cell $flop_master {u_ring.ring_wdata[1]$_DFF_P_} [location $ring_wdata0] [list \
+# names keep the database's escaped brackets, as its other registers do
+set ring_wdata1 [add_cell $flop_master {u_ring.ring_wdata\[1\]$_DFF_P_} [location $ring_wdata0] [list \
   CLK [pin_net $ring_wdata0 CLK] D $ring_data1_held SE [pin_net $ring_wdata0 SE] QN $ring_wdata1_qn]]
 
 # command_learning: write data bit 1, not reset, under the command gate
@@ -333,9 +334,18 @@ while {$source ne "" && [is_buffer [$source getInst]]} {
 if {$source eq "" || [$source getInst] ne $upd_ready_reg || $inversions % 2 != 1} {
   eco_fail "the push AND's other input is not upd_ready_reg"
 }
+# the flip-flop stays on its local loads, and two buffers carry the bit across the core
+set learning_near [new_net eco1_disable_learning_near_n]
+set learning_far [new_net eco1_disable_learning_far_n]
+lassign [location $disable(learning)] flop_x flop_y
+lassign [location $push] push_x push_y
+add_cell BUFx4f_ASAP7_75t_R eco1_disable_learning_buffer [location $disable(learning)] [list \
+  A $value_n(learning) Y $learning_near]
+add_cell BUFx4f_ASAP7_75t_R eco1_disable_learning_repeater [list [expr {($flop_x + $push_x) / 2}] [expr {($flop_y + $push_y) / 2}]] [list \
+  A $learning_near Y $learning_far]
 set ready_gated [new_net eco1_ready_learning]
 add_cell AND2x2_ASAP7_75t_R eco1_push_gate [location $push] [list \
-  A $ready_net B $value_n(learning) Y $ready_gated]
+  A $ready_net B $learning_far Y $ready_gated]
 move_load $ready_pin $ready_gated
 lappend touched_nets $ready_net
 puts $edit_report "push [$push getName]: ready [$ready_net getName] gated"

@@ -16,8 +16,8 @@ reason = "the four registers of the DISABLE function are new sinks of the clock 
 # the ECO's own targets; runs/11_eco1_disable.rst derives each bound
 [[goal]]
 figure = "cells_added"
-min = 24
-max = 32
+min = 26
+max = 34
 
 [[goal]]
 figure = "cells_removed"
@@ -25,7 +25,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 68
+max = 70
 
 [[mode]]
 name = "func"

@@ -14,6 +14,11 @@ specification: units, pipeline, clocking, floorplan and budgets.
 The block is implemented flat. The lookup pipe and the region table share the
 critical cycles, and a partition between them would only add budgets and views.
 
+Release 1.1 adds the ring register ``DISABLE`` as a functional ECO on the routed
+1.0 database, with the 1.0 RTL, constraints and layout scripts unchanged. Its
+cells, placement, scan, clocking and crossing are planned in ``eco/README.rst``;
+everything else in this plan holds for both releases.
+
 Units
 -----
 

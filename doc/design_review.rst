@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a concrete failing
 case, and the plan was changed as the fix column says. A second reading of the
-plan added the cases R-1 to R-3. The last column names the test or run that
-covers each fault.
+plan added the cases R-1 to R-3. Release 1.1's change, the ``DISABLE``
+register, was reviewed in the same way before its RTL patch was written, by a
+reviewer given only its specification change, the ECO's plan and the interface
+specification, which gave ECO-1 to ECO-6. The last column names the test or
+run that covers each fault.
 
 ================ ======== ============================================= ============================================= =============================================
 Id               Severity Failing case                                  Fix                                           Covered by
@@ -57,4 +60,32 @@ R-3              medium   Acknowledge and busy of a ring-requested      For a cl
                           clear cross in separate synchronizers, so     shows busy only after the request's handshake response is a success)
                           busy can arrive first and the clear is        has completed. A core reset shows busy at
                           answered with an error.                       once.
+ECO-1            high     The plan clocked the two DISABLE flip-flops   The flip-flops take the ungated leaf that     Testbench run ring (core reset while a field
+                          from the leaf net of reading. Read as the     clocks reading, and keep their value through  is set, and the reset check of both bits) on
+                          gated answer clock, a core reset never        the AO22. The edit script fails unless that   the ECO's final netlist in sign-off's gate
+                          reaches them, since reading is 0 during a     net leads back to clk through buffers only.   simulation; sign-off's equiv and rtl checks
+                          reset and their reset comes through D, so                                                   at the ECO level
+                          DISABLE = 3 survives the reset.
+ECO-2            medium   1.0 never reads ring write data bits 31 to 1, The ECO adds ring_wdata[1] beside bit 0,      Testbench run ring (read-back of each bit
+                          so synthesis dropped their registers. The     under the request gate, behind a hold cell    alone); scan-shift simulation of the ECO
+                          plan loads LEARNING from ring_wdata[1], which like bit 0's, and after it in the ring chain. layout (ring chain of 102); sign-off's equiv
+                          the routed database lacks.                                                                  check
+ECO-3            medium   The rule by which the bench checks            The interface specification states that       Testbench run ring, traffic part (14 writes
+                          predictions still rules out versions as in    dropped branches make no version, that        amid random lookups and branches), in the
+                          1.0. A forced miss rules out the version that predictions to which PREDICTION applies rule  white-box build (make eco1-bench-configs) and
+                          a later lookup may still return, and a        nothing out, and that between request and     the port build (sign-off's bench)
+                          dropped branch counts as an update that       response either setting may apply, with one
+                          replaced a version.                           change.
+ECO-4            low      Three sentences contradicted the table of     The sentences follow the table: each field    Testbench run ring, write-edge part (a
+                          write effect: both fields said to change in   changes once, LEARNING one cycle before       prediction and a branch in every cycle from
+                          one cycle, predictions said to be 0 while the PREDICTION; the Lookup section refers to the  four before to four after the write edge) and
+                          bit is 1 (not so in the first cycle after the predictions to which the bit applies; both    a core reset at 11 points of a write's
+                          write edge), and read-back and port behaviour statements hold unless a core reset           transfer
+                          that a core reset just after a write breaks.  intervenes.
+ECO-5            low      The plan quoted 1.0 slacks of other paths for The nets are timed as single-cycle paths with Sign-off's slack check at the ECO level; ECO
+                          the two long nets, while the specification    no exception, and the run record gives each   1 run record
+                          fixes single-cycle outcomes.                  new path's slack after the ECO.
+ECO-6            low      Software that reads 0x0A during a reset or a  The register map tells software to read       Testbench run ring, clears-and-resets part
+                          clear gets an error from 1.1 too, and takes   DISABLE after a successful read of ID with no (requests during a reset or a clear refused)
+                          the block for 1.0.                            clear requested since.                        and register part (reads after the clear)
 ================ ======== ============================================= ============================================= =============================================

@@ -11,29 +11,29 @@ in the Jararaca-BTB interface specification, section Disable.
 RTL change
 ----------
 
-=================== =========================================================
-Module              Change
-=================== =========================================================
-``btb_ring_node``   No change in the source. Write data bit 1
-                    (``ring_wdata[1]``) now has a reader, so synthesis keeps
-                    its register, which 1.0 had dropped as unused.
-``btb_core_regs``   Command register ``command_learning`` takes write data
-                    bit 1 beside ``command_clear`` (bit 0), under the same
-                    clock gate. ``disable_prediction`` and
-                    ``disable_learning`` are loaded from them in the cycle
-                    after a write to 0x0A is accepted (``reading``), and are
-                    reset by the core reset only. 0x0A reads back both bits,
-                    and writes to it are answered with success.
-``btb_target``      The l4 term that enables the output register
-                    (``show``) is also 0 while ``disable_prediction`` is 1,
-                    so ``pred_hit``, ``pred_position`` and ``pred_target``
-                    load 0.
-``btb_update_queue`` The push (``accept``) is also 0 while
-                    ``disable_learning`` is 1. ``upd_ready_reg`` keeps its
-                    rule, so a dropped branch leaves the queue as it was.
-``btb_update``,     Ports that carry the two bits from the register block to
-``btb``             the target and the queue.
-=================== =========================================================
+====================== =========================================================
+Module                 Change
+====================== =========================================================
+``btb_ring_node``      No change in the source. Write data bit 1
+                       (``ring_wdata[1]``) now has a reader, so synthesis keeps
+                       its register, which 1.0 had dropped as unused.
+``btb_core_regs``      Command register ``command_learning`` takes write data
+                       bit 1 beside ``command_clear`` (bit 0), under the same
+                       clock gate. ``disable_prediction`` and
+                       ``disable_learning`` are loaded from them in the cycle
+                       after a write to 0x0A is accepted (``reading``), and are
+                       reset by the core reset only. 0x0A reads back both bits,
+                       and writes to it are answered with success.
+``btb_target``         The l4 term that enables the output register
+                       (``show``) is also 0 while ``disable_prediction`` is 1,
+                       so ``pred_hit``, ``pred_position`` and ``pred_target``
+                       load 0.
+``btb_update_queue``   The push (``accept``) is also 0 while
+                       ``disable_learning`` is 1. ``upd_ready_reg`` keeps its
+                       rule, so a dropped branch leaves the queue as it was.
+``btb_update``,        Ports that carry the two bits from the register block to
+``btb``                the target and the queue.
+====================== =========================================================
 
 Edits on the database
 ---------------------

@@ -86,3 +86,76 @@ macro's chip enable stuck at 1                   cycles where it would idle. Its
 
 Sign-off may also set such a mutant aside by its own analysis of a RAM's idle
 pins, which did not finish on this design.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ring register ``DISABLE``. Its bench and model changes are
+``eco/bench.patch`` and ``eco/model.patch``, which are applied with the RTL
+patch to the copy under ``build/eco1/src`` that ``eco/design.json`` describes.
+The copy keeps the twelve runs of release 1.0, and sign-off allows no more, so
+the tests of ``DISABLE`` run at the end of the ``ring`` run. ``+test=disable``
+runs them alone. ``make eco1-bench-configs`` runs the copy with the white-box
+checks on, and sign-off's bench, coverage and mutants use its port checks.
+
+In the copy, 0x0A is a mapped register. The ``resets`` run reads it as 0 after
+a reset, and the ``ring`` run writes and reads it. The model holds the register,
+which a core reset clears and a clear leaves. A branch dropped by ``LEARNING``
+is not given to the model, so it makes no version of its set.
+
+=================== ========================================================================
+Part                What it checks
+=================== ========================================================================
+Register            Read-back after writes of 16 patterns (all ones reads 0x3). A write of
+                    ``DISABLE`` with bit 0 at 1 starts no clear, a write of ``CONTROL``
+                    with bit 1 at 1 leaves ``DISABLE``, and 0x0B stays unmapped.
+Write edge          Ten writes, in which each field is set and cleared alone and beside
+                    the other, and the two fields are swapped. A lookup that hits is
+                    accepted in every cycle, and a branch to an empty set is offered in
+                    every cycle from the request on. A lookup of every branch afterwards
+                    shows which ones were applied.
+Traffic             Fourteen writes amid random lookups and branches on a few sets, both
+                    offered in every cycle. The counters and region counts are checked
+                    against the model at idle after every third write, and in the port
+                    build after every write that changes ``LEARNING``.
+Queued branches     The queue is filled under lookups that hold its bank, and then
+                    ``LEARNING`` is set. Every queued branch is applied and found, and
+                    ``upd_ready`` stays 1 from the first cycle in which the queue has room.
+Counted nowhere     With every region entry in use and lookups holding bank 0, branches
+                    that would be dropped, invalidated for want of a region, invalidated,
+                    overwritten or installed change no counter or region count, and
+                    neither ``STATUS`` nor ``VALID_ENTRIES``. A clear then discards none
+                    of them and leaves ``DISABLE``.
+Clears and resets   ``PREDICTION`` across a clear, both fields across a core reset, a core
+                    reset at 11 points of a write's transfer, and a ring reset. Requests to
+                    ``DISABLE`` during a reset or a clear are refused and change nothing.
+=================== ========================================================================
+
+The white-box build takes the write edge from the register block. It is the
+edge that ends a cycle in which ``reading`` is 1 for a write to 0x0A. Every
+prediction and every accepted branch is judged by the table of the interface
+specification, and the write-edge part fails unless a prediction is checked and
+a branch accepted in each cycle from ``w - 4`` to ``w + 4``. Both ``DISABLE``
+bits are compared with their expected value in every cycle, and the reset check
+includes them and ``command_learning``.
+
+The port build knows only that the edge lies after the request arrives and
+before the response leaves. A prediction in that window is recorded with the
+settings that it fits. While a write changes ``LEARNING``, the branches accepted
+from the window on are held back from the model until the queue is idle, when
+``UPDATES_APPLIED`` tells how many were taken. Meanwhile the bench offers only
+branches that no other traffic touches: taken branches to sets of rows 192 to
+255 outside bank 0, in the region of a branch that stays installed. The recorded
+predictions and branches must then fit one write edge in the window. A write
+that reaches both fields one cycle late fits an edge one cycle later, so only
+the white-box build catches it.
+
+Sign-off's coverage of the copy is 100% of its 340 lines and 117 branches. Its
+mutants check (seed 1) catches 28 of 30 and 20 of 20 control mutants, leaving
+the two survivors of the table above, and draws none from the new logic. A
+second draw (``--seed 2``) took one mutant of the ``DISABLE`` register, which
+the bench caught.
+
+The fault ``eco1_prediction_tied`` of ``signoff/btb_eco1.toml`` removes the
+``PREDICTION`` term from ``show`` in the copy's ``btb_target``, and the
+white-box bench at ``REGION_ENTRIES`` 80 then fails in the ``ring`` run.

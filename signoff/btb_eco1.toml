@@ -169,3 +169,9 @@ built = "build/eco1/handoff/lib/*.lib"
 committed = "views/eco1/sdc/*.sdc"
 built = "build/eco1/handoff/sdc/*.sdc"
 
+# own checks on the patched copy, each seen to fail on a damaged input
+[[fault]]
+name = "eco1_prediction_tied"
+build = "make eco1-src && python3 tests/cases/eco1_prediction_tied.py build/eco1/src/rtl/btb_target.v"
+command = "make eco1-src && DESIGN_JSON=eco/design.json bash tools/bench.sh build/eco1-fault-bench 80 4"
+says = "while DISABLE.PREDICTION is 1"

@@ -282,11 +282,15 @@ While ``DISABLE.LEARNING`` is 1, ``upd_ready`` follows its usual rule and every
 branch accepted is dropped at the port. A dropped branch does not enter the
 queue and changes no way, replacement state, region entry, count or counter,
 nor ``STATUS``. Branches accepted before, in the queue or in process, are
-processed as usual, and a clear still discards those not yet processed.
+processed as usual, and a clear still discards those not yet processed. A
+reclaim goes on as usual, since it is no branch.
 
 A write to ``DISABLE`` changes the register at one rising edge of ``clk``, the
 write edge, after the request has arrived on ``ring_in`` and before the
-response leaves on ``ring_out``. Let the write edge end cycle ``w``:
+response leaves on ``ring_out``. A ring reset that withdraws the request while
+the core performs it leaves the write in effect with no response (see
+`Configuration ring`_), and then only the request's arrival bounds the write
+edge. Let the write edge end cycle ``w``:
 
 ============================ =================================================
 Transfer                     Setting that applies

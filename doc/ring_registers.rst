@@ -95,15 +95,16 @@ Bits    Field             Meaning
 ======= ================= ===============================================
 Bits    Field             Meaning
 ======= ================= ===============================================
-0       ``PREDICTION``    1: every prediction has ``pred_hit`` at 0
+0       ``PREDICTION``    1: every prediction is a miss, with its outputs at 0
 1       ``LEARNING``      1: accepted branches are dropped
 ======= ================= ===============================================
 
 Both fields are 0 after a core reset. A clear, requested over the ring or
 following a reset, leaves them as they are, and so does a ring reset. Reads
 return the value written last since the last core reset, or 0 if none was,
-with bits 31 to 2 at 0. Writes ignore bits 31 to 2. The interface specification gives the cycle from which a write
-applies to lookups and to branches.
+with bits 31 to 2 at 0. Writes ignore bits 31 to 2. The interface
+specification gives the cycle from which a write applies to lookups and to
+branches.
 
 ``REGION_VALUE[i]`` (0x40 + i)
 

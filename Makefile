@@ -118,7 +118,7 @@ final_dir := build/$(top)/final
 .PHONY: scan-shift vt-share check-floorplan-final signoff
 
 scan-shift: $(final_dir)/$(top).def
-	SIM_RUN="$(SIM_RUN)" sh tools/scan_shift.sh $(final_dir)/$(top).v $< build/$(top)/scan_shift
+	SIM_RUN="$(SIM_RUN)" sh tools/scan_shift.sh $(final_dir)/$(top).v $< $(dir $(final_dir))scan_shift
 
 vt-share: $(final_dir)/$(top).def
 	python3 flow/vt_share.py $<

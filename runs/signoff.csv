@@ -16,3 +16,20 @@ btb,setup_slack_ns,0.112185
 btb,synth_cells,34482
 btb,timed_endpoints,39716
 btb,wire_length_um,539445
+btb_eco1,bench_capacity_entries,16384
+btb_eco1,bench_cycles,20000
+btb_eco1,bench_lookup_latency_cycles,5
+btb_eco1,bench_lookups_per_kcycle,1000
+btb_eco1,cell_area_um2,6704.03
+btb_eco1,core_area_um2,53867.2
+btb_eco1,die_area_um2,55931.2
+btb_eco1,excepted_endpoints,224
+btb_eco1,exceptions,8
+btb_eco1,hold_slack_ns,0.012941
+btb_eco1,max_delays_ns,1.111
+btb_eco1,period_ns,1.111
+btb_eco1,power_mw,70.8932
+btb_eco1,setup_slack_ns,0.112211
+btb_eco1,synth_cells,34511
+btb_eco1,timed_endpoints,39732
+btb_eco1,wire_length_um,539957

@@ -1,12 +1,15 @@
-Jararaca-BTB release 1.0
-========================
+Jararaca-BTB releases
+=====================
+
+Release 1.0
+-----------
 
 Release 1.0 is the layout of commit 8bbfda9, built from the RTL frozen at commit
 6e3fb34. The README gives its targets and results, the integration guide how the
 top uses it.
 
 Views
------
+~~~~~
 
 The small views are committed under ``views/`` and written by ``make
 handoff-views``. Sign-off's ``rebuilt`` check compares a rebuild with them. The
@@ -39,7 +42,7 @@ than the one above while its content is the same. Sign-off's ``drc`` check holds
 the GDS to the database wire by wire.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 On the layout of commit 8bbfda9, in the working tree:
 
@@ -52,7 +55,7 @@ On the layout of commit 8bbfda9, in the working tree:
 From clean clones of the release commit, the runs in `Release runs`_ below.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 - Sign-off's DRC deck ran on 116 of the die's 580 windows, drawn by its seed. The
   other windows were not checked by the deck.
@@ -64,14 +67,14 @@ What was not run
   left out.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 The README lists them under Open and known weaknesses, and the integration guide
 gives those that reach integration (memory views, IR fed at the block's pins, DRC
 sample, limits of the views).
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 The release was checked from clean clones of commit cb31274, with an empty
 ``build/``. Later commits change only documents.
@@ -92,3 +95,51 @@ The rebuilt final DEF had the md5 of the manifest, and its sign-off figures
 equalled those of the recorded run. Sign-off refuses ``--record`` with
 ``--release``, so ``runs/signoff.csv`` holds the figures of the whole run on the
 same layout at commit c4e299e, which the release run's ``record`` check matched.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the ring register ``DISABLE`` added as a
+functional ECO: the patches and the edit script in ``eco/`` on the routed 1.0
+database, built by ``make eco1`` into the layout of commit 9511dc2. Its ports,
+pins, outline, placement of every 1.0 cell and clock tree are those of 1.0, so
+the abstract and the constraints are unchanged, and the timing views differ
+from 1.0's only in the block's area and in a few table values, by hundredths of
+a picosecond in the lines compared. The 1.0 views under ``views/`` stay as they were;
+the 1.1 views are committed under ``views/eco1/`` and written by ``make
+eco1-handoff-views``, and ``views/eco1/MANIFEST`` gives the md5 sums of the 1.1
+build products as ``views/MANIFEST`` does for 1.0.
+
+===================================== ==================================
+View                                  md5
+===================================== ==================================
+``views/eco1/lef/btb.lef``            9fdbb86d1de47cb485a969699342d501
+``views/eco1/lib/btb_func_SS.lib``    bf010cbc6bb49a3b3bd1c6889212157b
+``views/eco1/lib/btb_func_TT.lib``    0ec3bfb905a89e9358a1148daf13f2ee
+``views/eco1/lib/btb_func_FF.lib``    0ccf495d00baaa2323652cd71c5c09f0
+``views/eco1/lib/btb_shift_SS.lib``   8bd922d2e6bce879eb0f8e9e7bdedfcf
+``views/eco1/lib/btb_shift_TT.lib``   78caf697e09dff16538e95a475a7fa3a
+``views/eco1/lib/btb_shift_FF.lib``   b7e00526bcaa81a53f939162c29d1bdb
+``views/eco1/sdc/btb_func.sdc``       c535cb51b8a958b629a0b46958384b0e
+``views/eco1/sdc/btb_shift.sdc``      6b955f8987e3172b94732d2d0152d489
+``views/eco1/sdc/btb_common.sdc``     2873f91b452ae3f848a25c1c4f6ff1af
+``views/eco1/sdc/btb_scan.sdc``       190400df9da2a8a824ccaf15c77710f7
+``final/btb.def`` (build)             f5f7b6713c0f402e35849b7db06af0c5
+``gds/btb.gds`` (build)               ce11a172ab3d76da11d571e82c69c6ef
+``netlist/btb.v`` (build)             4555ec4b5e1c985a37ec3c27ee80b4ea
+``netlist/btb.pg.v`` (build)          7fe3f8e64ca2424d236c23b0f8c77079
+``spef/btb.spef`` (build)             3b267957871366b0c31bf7ef439d5879
+===================================== ==================================
+
+What was run on the ECO layout, in the working tree:
+
+- ``signoff run signoff/btb_eco1.toml --record``: SIGNOFF PASS, 31 checks
+  passed, recorded at commit c5c07f6. Its ``frozen`` check held the layout to the
+  1.0 final DEF and its ``goals`` check the ECO's targets.
+- ``make eco1-scan-shift``, ``eco1-xprop``, ``eco1-clock-report``,
+  ``eco1-vt-share``, ``eco1-check-floorplan-final``, ``eco1-check-eco`` and
+  ``eco1-bench-configs``: all pass.
+
+What was not run for 1.1 beyond the limits listed for 1.0: no gate-level run
+with delays, and no check of the hand edits other than the equivalence proofs
+and the bench on the final netlist.

@@ -9,15 +9,25 @@ branches over a valid/ready port with a 16-entry queue. A configuration ring on
 its own 100 MHz clock reads the status and the region table and requests a
 clear. The block is built in ASAP7 at 900 MHz as one flat layout of standard
 cells and 17 SRAM macros (sixteen `fakeram_256x128` for the data array, one
-`fakeram_256x64` for the pseudo-LRU state).
+`fakeram_256x64` for the pseudo-LRU state). Release 1.1 adds the ring register
+`DISABLE`, which turns predictions or learning off for debug, as a functional
+ECO on the routed 1.0 database.
 
-**Release 1.0.** The figures below are from the layout of commit 8bbfda9, judged
-by the whole sign-off run recorded at commit c4e299e (`signoff run
+**Release 1.0.** The 1.0 figures below are from the layout of commit 8bbfda9,
+judged by the whole sign-off run recorded at commit c4e299e (`signoff run
 signoff/btb.toml --record`, [runs/signoff.csv](runs/signoff.csv)) and by the
 project's own scripts on the same layout. From clean clones of commit cb31274,
 `make signoff` and `signoff run signoff/btb.toml --release` both gave SIGNOFF PASS
 (31 passed at release) and the landing test passed; see
 [doc/release.rst](doc/release.rst).
+
+**Release 1.1.** The 1.1 figures are from the ECO layout that commit 9511dc2
+builds (`make eco1`: the patches and edit script in [eco/](eco/README.rst) on
+the 1.0 database), judged by the whole sign-off run of `signoff/btb_eco1.toml`
+recorded at commit c5c07f6 (31 passed, its fault caught, the `[frozen]` table
+and the ECO's goals met), with the bench and model patches of commit 5b2e711,
+and by the project's own scripts on the same layout. A clean clone rebuilt both
+final DEFs to the md5 sums of `views/MANIFEST` and `views/eco1/MANIFEST`.
 
 ![Routed layout](doc/layout.png)
 
@@ -26,28 +36,29 @@ project's own scripts on the same layout. From clean clones of commit cb31274,
 SRAM timing and power rest on the typical-only memory views, so the figures that
 involve the memories are estimates.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | setup slack +112.2 ps | sign-off `slack` |
-| Hold, fast corner FF, 10 ps hold uncertainty | 0 ns | hold slack +12.9 ps (both modes) | sign-off `slack` |
-| Modes | func and shift | both timed at SS, TT and FF, all pass | sign-off `slack` |
-| Insertion delay of `clk` | 350 ps | 310.3 ps (SS), 243.8 ps (TT), 209.9 ps (FF) | `make clock-report` |
-| Clock skew of `clk`, held words included | 80 ps | 66.3 ps (SS), 50.3 ps (TT), 43.9 ps (FF); sign-off 64.6 ps (SS) | `make clock-report`, sign-off `clocks` |
-| Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 25.3 ps (own script, SS), 25.7 ps (sign-off) | `make clock-report`, sign-off `clocks` |
-| Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns | as stated | met, ports timed from the mean arrival | sign-off `sdc`, `slack` |
-| SLVT share of cells | 32% | 1.44% (606 of 42,097) | `make vt-share` |
-| Outline | 1.5:1 at 54%, die 55,931.2 um2 | core 283.392 x 190.080 um (1.491:1), die 287.712 x 194.400 um = 55,931.2 um2 | `make check-floorplan`, sign-off `goals` |
-| Signal layers | M1 to M7, M8 and M9 power | met | sign-off `routing`, `make check-floorplan-final` |
-| Static IR drop per rail | 3% | 0.57% (4.0 mV), fed at the block's M9 supply pins | sign-off `ir` |
-| Power | none | 70.9 mW with every 256x128 macro charged 4 mW; about 18 mW on the workload (see below) | sign-off `power`, integration guide |
-| Pins: fetch and prediction north, updates east, ring west, clock at the south-west corner | as stated | met | `make check-floorplan` |
-| Lookup latency | 5 cycles | 5 | testbench, `FIGURE lookup_latency_cycles` |
-| Capacity | 16,384 entries | 16,384 | testbench, `FIGURE capacity_entries` |
-| Throughput | 1 lookup a cycle | 1,000 lookups per 1,000 cycles | testbench, `FIGURE lookups_per_kcycle` |
-| Cells | about 48,000 placed (statement of work) | 34,482 synthesized, 42,097 in the final layout (taps and fill aside), 2,989 of them hold cells | synthesis, `make final-report`, `make hold-report` |
-| Scan | full scan, 16 chains | 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated | `make scan-shift` |
-| DRC, LVS | no class beyond a stock block's | pass; the DRC deck ran on a sample of 116 of the die's 580 windows | sign-off `drc`, `lvs` |
-| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 100% of lines and branches | sign-off `mutants`, `coverage` |
+| Target (specification) | Limit | 1.0 (layout 8bbfda9) | 1.1 (ECO layout, 9511dc2) | Source |
+|---|---|---|---|---|
+| Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | 1.111 ns | setup slack +112.2 ps | +112.2 ps | sign-off `slack` |
+| Hold, fast corner FF, 10 ps hold uncertainty | 0 ns | hold slack +12.9 ps (both modes) | +12.9 ps (both modes) | sign-off `slack` |
+| Modes | func and shift | both timed at SS, TT and FF, all pass | the same | sign-off `slack` |
+| Insertion delay of `clk` | 350 ps | 310.3 ps (SS), 243.8 ps (TT), 209.9 ps (FF) | 310.7, 244.1, 210.2 ps | `make clock-report`, `make eco1-clock-report` |
+| Clock skew of `clk`, held words included | 80 ps | 66.3 ps (SS), 50.3 ps (TT), 43.9 ps (FF); sign-off 64.6 ps (SS) | 65.7, 50.4, 44.2 ps; sign-off 64.2 ps | own clock report, sign-off `clocks` |
+| Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 25.3 ps (own script, SS), 25.7 ps (sign-off) | 24.4 ps, sign-off 25.9 ps | own clock report, sign-off `clocks` |
+| Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns | as stated | met, ports timed from the mean arrival | met | sign-off `sdc`, `slack` |
+| SLVT share of cells | 32% | 1.44% (606 of 42,097) | 1.44% (606 of 42,128) | `make vt-share` |
+| Outline | 1.5:1 at 54%, die 55,931.2 um2 | core 283.392 x 190.080 um (1.491:1), die 287.712 x 194.400 um = 55,931.2 um2 | unchanged (sign-off `frozen`) | `make check-floorplan`, sign-off `goals` |
+| Signal layers | M1 to M7, M8 and M9 power | met | met | sign-off `routing`, `make check-floorplan-final` |
+| Static IR drop per rail | 3% | 0.57% (4.0 mV), fed at the block's M9 supply pins | 0.57% (4.0 mV), the same feed | sign-off `ir` |
+| Power | none | 70.9 mW with every 256x128 macro charged 4 mW; about 18 mW on the workload (see below) | 70.9 mW, the same basis | sign-off `power`, integration guide |
+| Pins: fetch and prediction north, updates east, ring west, clock at the south-west corner | as stated | met | unchanged (sign-off `frozen`) | `make check-floorplan` |
+| Lookup latency | 5 cycles | 5 | 5 | testbench, `FIGURE lookup_latency_cycles` |
+| Capacity | 16,384 entries | 16,384 | 16,384 | testbench, `FIGURE capacity_entries` |
+| Throughput | 1 lookup a cycle | 1,000 lookups per 1,000 cycles | 1,000 | testbench, `FIGURE lookups_per_kcycle` |
+| Cells | about 48,000 placed (statement of work) | 34,482 synthesized, 42,097 in the final layout (taps and fill aside), 2,989 of them hold cells | 34,511 synthesized (patched copy), 42,128 in the final layout, 31 added by the ECO | synthesis, `make final-report`, sign-off `frozen` |
+| ECO goals (1.1 only) | cells added 26 to 34, removed 0, nets rerouted at most 70 | | 31, 0, 59; no 1.0 cell resized or moved | sign-off `frozen`, `goals` |
+| Scan | full scan, 16 chains | 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated | 8,635: chain 1 of 572, ring chain of 102, shift simulated | `make scan-shift`, `make eco1-scan-shift` |
+| DRC, LVS | no class beyond a stock block's | pass; the DRC deck ran on a sample of 116 of the die's 580 windows | pass, on the same sample | sign-off `drc`, `lvs` |
+| Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught; 100% of lines and branches | 28 of 30 and 20 of 20 on the patched copy; 100% | sign-off `mutants`, `coverage` |
 
 The sign-off power figure charges every `fakeram_256x128` its full 4 mW
 budget, as if it were read in every cycle, so 66.6 mW of the 70.9 mW is the
@@ -68,7 +79,8 @@ section Power.
 | [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan, their fixes and the tests that cover them |
 | [doc/testbench.rst](doc/testbench.rst) | The testbench, its white-box checks and the two mutants that no port shows |
 | [doc/integration.rst](doc/integration.rst) | Integration guide: pins, supplies, clocks, budgets, resets, ring, scan, power, hand-off views, known weaknesses |
-| [doc/release.rst](doc/release.rst) | Release 1.0: views and checksums, what was run and what was not |
+| [doc/release.rst](doc/release.rst) | Releases 1.0 and 1.1: views and checksums, what was run and what was not |
+| [eco/README.rst](eco/README.rst) | ECO 1 (release 1.1): the RTL change, the edits on the database, new paths, scan, clock and crossing |
 | [runs/](runs/README.rst) | Table of runs and a record of each run that decided something |
 | [tools/](tools/README.rst) | The synthesis, place-and-route, simulation and equivalence tools, their versions and which step each runs |
 
@@ -86,10 +98,12 @@ generated file; make it a link to a scratch folder before the first run.
 | `make final` | Clock tree, routing, post-route repair (`eco`), fill, final DEF and GDS in `build/btb/final/` |
 | `make eco ECO_CHANGES="a.tcl b.tcl"` | The post-route stage with a list of edits applied before its repair; `make check-eco` checks its report |
 | `make handoff` | GDS, LEF, Liberty for each corner and mode, netlist, SPEF and SDC in `build/btb/handoff/`; `make handoff-views` refreshes `views/`, `make handoff-checks` checks them |
-| `make signoff` | Rebuilds to GDS, runs `signoff run signoff/btb.toml` and the project's own checks |
-| `make bench-configs` | Every bench run, white-box checks on, at `REGION_ENTRIES` 48, 64 and 80 |
+| `make eco1` | Release 1.1: patched copy in `build/eco1/src`, its synthesis, the edit script on the 1.0 database, fill and GDS in `build/eco1/final/` |
+| `make eco1-handoff`, `make eco1-handoff-views` | The 1.1 views in `build/eco1/handoff/`, and their committed copies in `views/eco1/` |
+| `make signoff` | Rebuilds both releases to GDS, runs `signoff run` on `signoff/btb.toml` and `signoff/btb_eco1.toml`, and the project's own checks on both layouts |
+| `make bench-configs` | Every bench run, white-box checks on, at `REGION_ENTRIES` 48, 64 and 80, for 1.0 and for the patched copy |
 | `make hold-report` | Hold cells by the endpoints that they delay |
-| `bash .ci/run` | The landing test: sign-off on the sources (lock, design, bench, coverage, mutants), the bench at three sizes, the flow through placement with its checks, the equivalence proof of the placed netlist, early sign-off on the placed layout, the floorplan and scan check and the four-state run |
+| `bash .ci/run` | The landing test: sign-off on the sources (lock, design, bench, coverage, mutants; lock, design and bench for the ECO's patched copy), the bench of both at three sizes, the patched copy through synthesis, the flow through placement with its checks, the equivalence proof of the placed netlist, early sign-off on the placed layout, the floorplan and scan check and the four-state run |
 
 Each stage is redone when the content of one of its inputs changes.
 
@@ -97,9 +111,31 @@ Each stage is redone when the content of one of its inputs changes.
 
 The RTL is frozen at commit 6e3fb34 with the outline above. After the freeze an
 RTL change needs a reason from a report, a review or a failing test, given in its
-commit; none was made.
+commit. Release 1.1's change is a patch in `eco/` on a copy, so the 1.0 RTL,
+constraints and layout scripts are unchanged.
 
-Closed, on the layout of commit 8bbfda9:
+Closed in release 1.1, on the ECO layout of commit 9511dc2:
+
+- `signoff run signoff/btb_eco1.toml --record` gives SIGNOFF PASS (31 checks
+  passed; antenna, levels and record not applicable), with `[frozen]` keeping
+  ports, pins, pin order, outline, placement and clock tree against the 1.0 final
+  DEF (the four new registers excepted as clock sinks), and the ECO's goals met: 31
+  cells added, none removed, resized or moved, 59 nets rerouted. Setup and hold in
+  both modes equal 1.0's to within 0.7 ps ([runs/11_eco1_disable.rst](runs/11_eco1_disable.rst)).
+- The change was reviewed before its RTL patch; the six findings, their fixes and
+  tests are ECO-1 to ECO-6 in the design review. The specification gives the cycle
+  from which a write applies to predictions and to branches, with the freedom seen
+  at the ports.
+- The bench covers each bit alone and both, the cycles around the write edge
+  (exactly in the white-box build), resets and clears while a bit is set,
+  read-back, reserved bits, and dropped branches counted nowhere; it passes on the
+  patched copy at `REGION_ENTRIES` 48, 64 and 80, with coverage at 100% and the same
+  two survivors as 1.0. The fault `eco1_prediction_tied` is caught.
+- Own checks on the ECO layout pass: scan shift (chain 1 of 572, ring chain of
+  102), four-state run of the patched copy, clock report, SLVT share, floorplan and
+  scan targets, ECO report, and the 1.1 views, committed in `views/eco1/`.
+
+Closed in release 1.0, on the layout of commit 8bbfda9:
 
 - `signoff run signoff/btb.toml --record` gives SIGNOFF PASS (30 checks passed;
   frozen, antenna, levels and record not applicable), with the die-area goal met
@@ -128,7 +164,16 @@ Closed, on the layout of commit 8bbfda9:
   under contention, and, in its white-box runs, every macro enable in every cycle
   and the state after each reset.
 
-Open and known weaknesses:
+Open and known weaknesses (both releases unless stated):
+
+- Release 1.1's clean-clone runs are in doc/release.rst, section Release 1.1,
+  with what was and was not run from the release commit.
+- The ECO's edits were written by hand from the RTL patch. Their proof is the
+  equivalence of the final netlist with the patched RTL and the bench on that
+  netlist; no tool derived them.
+- The stage's repair holds every 1.0 net and cell. Left free, it added about a
+  thousand hold buffers on 1.0 scan paths that met hold at sign-off, because it
+  times on the global route's estimate (ECO 1 run record).
 
 - The locked limits give a planned size of 96,000 cells, where the statement of work
   estimates 48,000. The figure only bounds the synthesized netlist (1.5 times), so no

@@ -6,6 +6,7 @@ import hashlib
 import json
 import os
 import sys
+import tomllib
 
 CAP_TOLERANCE = 0.02
 UNITS = {"F": 1.0, "PF": 1e-12, "FF": 1e-15}
@@ -53,9 +54,16 @@ def main():
     report = os.path.join(args.signoff, "report.json")
     if not os.path.exists(report):
         sys.exit(f"{report} is missing: run sign-off on this layout first")
-    inputs = json.load(open(report)).get("inputs", {})
-    layout = [digest for path, digest in inputs.items() if path.endswith(".def")]
-    if layout != [sha256(args.def_file)]:
+    # An ECO's run also reads the start layout of its frozen check, so the layout is
+    # the one that the run's configuration names under [files].
+    run = json.load(open(report))
+    config = os.path.join("signoff", f"{run.get('name', '')}.toml")
+    if not os.path.exists(config):
+        sys.exit(f"{config}, the configuration of sign-off's run in {args.signoff}, is missing")
+    with open(config, "rb") as stream:
+        layout_path = tomllib.load(stream).get("files", {}).get("def", "")
+    inputs = run.get("inputs", {})
+    if os.path.normpath(layout_path) != os.path.normpath(args.def_file) or inputs.get(layout_path) != sha256(args.def_file):
         sys.exit(f"sign-off's run in {args.signoff} is of another layout than {args.def_file}")
     extracted = sorted(glob.glob(os.path.join(args.signoff, "parasitics", "*.spef")))
     if not extracted:

@@ -143,3 +143,40 @@ What was run on the ECO layout, in the working tree:
 What was not run for 1.1 beyond the limits listed for 1.0: no gate-level run
 with delays, and no check of the hand edits other than the equivalence proofs
 and the bench on the final netlist.
+
+Release runs of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The release was checked from clean clones of commit 5ca41fe, each with an
+empty ``build/``, and the landing test from a clean clone of commit 22a2398,
+which changed only ``.ci/run``. Later commits change documents and the
+hand-off SPEF check. The runs
+shared the machine, so their times are longer than alone.
+
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make signoff``                                        SIGNOFF PASS for ``btb`` (31 passed) and for
+                                                        ``btb_eco1`` (32 passed, fault caught, record
+                                                        19 of 19); 17 of the 18 own checks passed on
+                                                        both layouts in 121 minutes. The SPEF check of
+                                                        ``eco1-handoff-checks`` failed (see below)
+``make final eco1 eco1-handoff``, then ``signoff run    SIGNOFF PASS, 32 passed (antenna and levels
+signoff/btb_eco1.toml --release``                       not applicable), fault caught, record 19 of 19
+                                                        within 2% of ``runs/signoff.csv``; 58 minutes
+                                                        with the build
+``.ci/run`` with an empty ``HOME``                      10 passed, 0 failed; 30 minutes
+======================================================= ==============================================
+
+Both clones rebuilt the 1.0 final DEF to 2c6008c702cebe428e164222960c28b5, the
+md5 of ``views/MANIFEST``, and the ECO's final DEF to
+f5f7b6713c0f402e35849b7db06af0c5, that of ``views/eco1/MANIFEST``.
+
+The failed own check was the hand-off SPEF check of 1.1. It took every DEF that
+sign-off's run had read as the run's layout, and an ECO's run also reads the 1.0
+DEF as the start of its frozen check. Commit 4459913 makes the check take the
+layout that the run's configuration names. In the same clone, brought to that
+commit with its build kept, ``make eco1-handoff-checks`` and ``make
+handoff-check-spef`` then passed, and the check failed when given the 1.0 DEF
+against the ECO's run. ``make signoff`` was not run again from a clean clone
+after the fix.

@@ -134,6 +134,10 @@ Closed in release 1.1, on the ECO layout of commit 9511dc2:
 - Own checks on the ECO layout pass: scan shift (chain 1 of 572, ring chain of
   102), four-state run of the patched copy, clock report, SLVT share, floorplan and
   scan targets, ECO report, and the 1.1 views, committed in `views/eco1/`.
+- From clean clones of commit 5ca41fe, `signoff run signoff/btb_eco1.toml
+  --release` gave SIGNOFF PASS (32 passed, record 19 of 19), both final DEFs were
+  rebuilt to their manifests' md5 sums, and the landing test passed 10 of 10 in 30
+  minutes on a shared machine (commit 22a2398).
 
 Closed in release 1.0, on the layout of commit 8bbfda9:
 
@@ -166,8 +170,12 @@ Closed in release 1.0, on the layout of commit 8bbfda9:
 
 Open and known weaknesses (both releases unless stated):
 
-- Release 1.1's clean-clone runs are in doc/release.rst, section Release 1.1,
-  with what was and was not run from the release commit.
+- From a clean clone of the release commit 5ca41fe, `make signoff` gave SIGNOFF
+  PASS for both configurations and passed 17 of its 18 own checks. The hand-off
+  SPEF check of 1.1 failed, because it took the frozen start's DEF for a second
+  layout; it was fixed at commit 4459913 and passed on that clone's build, but
+  `make signoff` was not rerun from a clean clone after the fix
+  ([doc/release.rst](doc/release.rst), section Release 1.1).
 - The ECO's edits were written by hand from the RTL patch. Their proof is the
   equivalence of the final netlist with the patched RTL and the bench on that
   netlist; no tool derived them.

@@ -161,10 +161,11 @@ Run                                                     Result
                                                         19 of 19); 17 of the 18 own checks passed on
                                                         both layouts in 121 minutes. The SPEF check of
                                                         ``eco1-handoff-checks`` failed (see below)
-``make final eco1 eco1-handoff``, then ``signoff run    SIGNOFF PASS, 32 passed (antenna and levels
-signoff/btb_eco1.toml --release``                       not applicable), fault caught, record 19 of 19
+``--release`` run of ``signoff/btb_eco1.toml``          SIGNOFF PASS, 32 passed (antenna and levels
+                                                        not applicable), fault caught, record 19 of 19
                                                         within 2% of ``runs/signoff.csv``; 58 minutes
-                                                        with the build
+                                                        with the build (``make final eco1
+                                                        eco1-handoff``)
 ``.ci/run`` with an empty ``HOME``                      10 passed, 0 failed; 30 minutes
 ======================================================= ==============================================
 

@@ -161,7 +161,8 @@ load_corner_libraries [list $corner]
 read_def [stage_file final def]
 read_spef [stage_file final spef]
 set ::clock_tree_built 1
-read_sdc [file join $root constraints btb_$mode.sdc]
+# the level's own constraints, from the folder of its functional SDC
+read_sdc [file join [file dirname $sdc_func] btb_$mode.sdc]
 
 # The timer passes no rising edge through a clock gate whose test enable is held at 1,
 # although the gate is open then, so in shift the enable is freed to reach the registers behind it.

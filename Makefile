@@ -76,6 +76,7 @@ endif
 -include flow/docs.mk
 -include tb/bench.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place

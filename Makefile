@@ -133,21 +133,21 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
-signoff: final handoff eco1-handoff
+signoff: final handoff eco1-handoff 1ghz-handoff
 	@mkdir -p build/signoff
 	@results=(); failed=0; \
-	for config in $(top) $(top)_eco1; do \
+	for config in $(top) $(top)_eco1 $(top)_1ghz; do \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 2>&1 | tee build/signoff/$$config.log || true; \
 	  verdict=$$(tail -1 build/signoff/$$config.log); \
 	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict"); \
 	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
 	done; \
-	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop; do \
+	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop; do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check"); \
 	  else results+=("FAIL  $$check"); failed=$$((failed + 1)); fi; \
 	done; \
 	echo "=== summary"; \
 	printf '%s\n' "$${results[@]}"; \
-	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks)) + 3 )) failed"; \
+	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks) $(grade_checks)) + 5 )) failed"; \
 	[ $$failed -eq 0 ]

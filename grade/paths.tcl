@@ -1,5 +1,5 @@
 # Threshold-voltage mix of the near-critical setup paths, for the record of the
-# 1.0 GHz timing ECO. Reads a sign-off run's layout database and slow-corner
+# 1.0 GHz timing ECO. Reads a sign-off run's layout DEF and slow-corner
 # parasitics with the grade's functional constraints, one corner loaded, and
 # writes for each endpoint within PATHS_WITHIN ps of failing its worst path's
 # slack and the flavours of that path's cells (launching register included).
@@ -12,9 +12,9 @@ set within [setting PATHS_WITHIN 50]
 if {$run_dir eq "" || $out_file eq ""} {
   error "paths: PATHS_RUN and PATHS_OUT are needed"
 }
-set odb [file join $run_dir layout final.odb]
+set def [file join $run_dir layout final.def]
 set spef [file join $run_dir parasitics SS.spef]
-foreach file [list $odb $spef $sdc_func] {
+foreach file [list $def $spef $sdc_func] {
   if {![file exists $file]} {
     error "paths: $file is missing"
   }
@@ -23,7 +23,7 @@ foreach file [list $odb $spef $sdc_func] {
 set_thread_count $threads
 set corner SS
 load_libraries
-read_db $odb
+read_def $def
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $sdc_func

@@ -17,6 +17,28 @@ start = "build/eco1/final/btb.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 reason = "a post-route timing ECO on release 1.1: no cell moved or removed, the clock tree and every register kept"
 
+# the ECO's own bounds; the grade's run record derives each from the change list
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+min = 130
+max = 160
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
 [[mode]]
 name = "func"
 sdc = ["constraints/1ghz/btb_func.sdc"]
@@ -41,8 +63,10 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by loc
 
 [power]
 mode = "func"
-# the Liberty view charges 2.55 mW of the 4 mW budget, and the 256x64 macro gets nothing on top
-macro_mw = { fakeram_256x128 = 1.45 }
+# The memory budget is 4 mW per macro read in every cycle at 900 MHz, an energy
+# per read, so at 1.0 GHz it is 4.44 mW. The Liberty view charges 2.82 mW at
+# 1.0 GHz, and the 256x64 macro gets nothing on top, as in release 1.0.
+macro_mw = { fakeram_256x128 = 1.62 }
 
 # clock, reset and test inputs are driven like the data ports
 [[timing.port]]
@@ -154,3 +178,16 @@ build = "python3 tests/cases/slvt_swap.py build/1ghz/final/btb.def"
 command = "make 1ghz-vt-share"
 says = "limit 32%: FAIL"
 needs = ["build/1ghz/final/btb.def"]
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/1ghz/lef/btb.lef"
+built = "build/1ghz/handoff/lef/btb.lef"
+
+[[rebuilt]]
+committed = "views/1ghz/lib/*.lib"
+built = "build/1ghz/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/1ghz/sdc/*.sdc"
+built = "build/1ghz/handoff/sdc/*.sdc"

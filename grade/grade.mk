@@ -26,7 +26,8 @@ grade_make = $(MAKE) --no-print-directory stamps=$(grade_dir)/stamps rtl="$(eco_
 	@cmp -s $(eco_dir)/eco/$(top).odb $(grade_dir)/route/$(top).odb || cp $(eco_dir)/eco/$(top).odb $(grade_dir)/route/$(top).odb
 
 # the timing ECO, redone when its script, the settings, the grade's constraints or the start change
-grade_eco_inputs = grade/timing_eco.tcl flow/settings.tcl $(wildcard $(grade_sdc_dir)/*.sdc) tools/tools.mk $(grade_dir)/route/$(top).odb
+grade_hooks := tools/repair_hooks.tcl
+grade_eco_inputs = grade/timing_eco.tcl $(grade_hooks) flow/settings.tcl $(wildcard $(grade_sdc_dir)/*.sdc) tools/tools.mk $(grade_dir)/route/$(top).odb
 
 ifneq ($(LAYOUT_DIR),$(grade_dir))
 $(grade_dir)/stamps/timing_eco.sum: FORCE
@@ -36,7 +37,7 @@ $(grade_dir)/stamps/timing_eco.sum: FORCE
 
 $(grade_dir)/eco/$(top).odb: $(grade_dir)/stamps/timing_eco.sum
 	@mkdir -p $(@D)
-	NETLIST=$(eco_netlist) SDC_FUNC=$(grade_sdc) LAYOUT_DIR=$(grade_dir) PLATFORM_DIR=$(wildcard $(platform)) \
+	NETLIST=$(eco_netlist) SDC_FUNC=$(grade_sdc) LAYOUT_DIR=$(grade_dir) PLATFORM_DIR=$(wildcard $(platform)) GRADE_HOOKS=$(grade_hooks) \
 	  $(PNR_RUN) -log $(@D)/timing_eco.log grade/timing_eco.tcl
 endif
 

@@ -20,6 +20,13 @@ set block [ord::get_db_block]
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 
+# the repair commands, with the options of the place-and-route tool
+set hooks [setting GRADE_HOOKS ""]
+if {$hooks eq "" || ![file exists $hooks]} {
+  error "timing eco: GRADE_HOOKS names no file of repair commands"
+}
+source $hooks
+
 set setup_margin [setting GRADE_SETUP_MARGIN 150]
 set hold_margin [setting GRADE_HOLD_MARGIN $eco_hold_margin]
 
@@ -126,10 +133,8 @@ lappend summary {*}[slack_lines before]
 set_case_analysis 0 [get_ports scan_enable]
 
 # 1. setup: threshold-voltage swaps only
-# A swap costs no area; the setup margin is worth more than the default price of period in area.
 set start [clock seconds]
-set_opt_config -area_per_period [setting GRADE_AREA_PER_PERIOD 30]
-repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves
+grade_repair_setup $setup_margin
 report_slack $report "after swaps, functional"
 report_corners "timing eco after swaps"
 puts "timing eco: swaps took [expr {[clock seconds] - $start}] s"
@@ -143,7 +148,7 @@ foreach inst [$block getInsts] {
   }
 }
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+grade_repair_hold $hold_margin
 set_dont_use $hold_cells
 report_slack $report "after hold cells, scan enable free"
 

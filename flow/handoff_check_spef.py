@@ -5,6 +5,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import sys
 import tomllib
 
@@ -61,7 +62,13 @@ def main():
     if not os.path.exists(config):
         sys.exit(f"{config}, the configuration of sign-off's run in {args.signoff}, is missing")
     with open(config, "rb") as stream:
-        layout_path = tomllib.load(stream).get("files", {}).get("def", "")
+        settings = tomllib.load(stream)
+    # entries of [vars] in the path take their values from the configuration
+    variables = settings.get("vars", {})
+    layout_path = re.sub(r"\$(\w+)", lambda match: str(variables.get(match.group(1), match.group(0))),
+                         settings.get("files", {}).get("def", ""))
+    if "$" in layout_path:
+        sys.exit(f"{config}: the layout path {layout_path} names a variable that [vars] does not give")
     inputs = run.get("inputs", {})
     if os.path.normpath(layout_path) != os.path.normpath(args.def_file) or inputs.get(layout_path) != sha256(args.def_file):
         sys.exit(f"sign-off's run in {args.signoff} is of another layout than {args.def_file}")

@@ -1,10 +1,14 @@
 include = "signoff/btb_eco1.limits.toml"
 design = "eco/design.json"
 
+# the layout under judgement; -D layout=build/1ghz times release 1.2's layout at 900 MHz
+[vars]
+layout = "build/eco1"
+
 [files]
 synth = "build/eco1/synth/btb.v"
-def = "build/eco1/final/btb.def"
-gds = "build/eco1/final/btb.gds"
+def = "$layout/final/btb.def"
+gds = "$layout/final/btb.gds"
 
 # the 1.0 layout is the start; the ECO adds cells and wires only
 [frozen]

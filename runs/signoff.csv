@@ -16,6 +16,23 @@ btb,setup_slack_ns,0.112185
 btb,synth_cells,34482
 btb,timed_endpoints,39716
 btb,wire_length_um,539445
+btb_1ghz,bench_capacity_entries,16384
+btb_1ghz,bench_cycles,20000
+btb_1ghz,bench_lookup_latency_cycles,5
+btb_1ghz,bench_lookups_per_kcycle,1000
+btb_1ghz,cell_area_um2,6704.03
+btb_1ghz,core_area_um2,53867.2
+btb_1ghz,die_area_um2,55931.2
+btb_1ghz,excepted_endpoints,224
+btb_1ghz,exceptions,8
+btb_1ghz,hold_slack_ns,0.012941
+btb_1ghz,max_delays_ns,1
+btb_1ghz,period_ns,1
+btb_1ghz,power_mw,78.6755
+btb_1ghz,setup_slack_ns,0.056647
+btb_1ghz,synth_cells,34511
+btb_1ghz,timed_endpoints,39732
+btb_1ghz,wire_length_um,539965
 btb_eco1,bench_capacity_entries,16384
 btb_eco1,bench_cycles,20000
 btb_eco1,bench_lookup_latency_cycles,5

@@ -24,12 +24,16 @@ cf074ed    make signoff     44,506      +110.8     0         +6.9      71 edges,
 91daf63    layout checks    41,604      +131.8     0         +12.9     39 edges, 1 trk  0        6,642         `Hold at its cause`_
 8bbfda9    sign-off (pass)  42,097      +112.2     0         +12.9     32 edges, 1 trk  0        6,700         `Hold at its cause`_
 9511dc2    ECO 1 layout     42,128      +112.2     0         +12.9     32 edges, 1 trk  0        6,704         `ECO 1`_
+4f05e7f    1.1 at 1.0 GHz   42,128      +1.2       0         +12.9     32 edges, 1 trk  0        6,704         `Speed grade`_
+189d471    timing ECO       42,128      +56.6      0         +12.9     32 edges, 1 trk  0        6,704         `Speed grade`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for
 detailed routing, with none over the physical track count. The ECO 1 row keeps
 1.0's global route, since its incremental route stored no new congestion
-marker, and its slacks are sign-off's.
+marker, and its slacks are sign-off's. The two speed-grade rows time release
+1.1's layout with the 1.0 GHz constraints, before and after the timing ECO,
+which changed 144 cells in place and kept the global route.
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First placement: 02_first_placement.rst
@@ -38,6 +42,7 @@ marker, and its slacks are sign-off's.
 .. _Hold margin: 06_hold_margin.rst
 .. _Hold at its cause: 08_hold_at_cause.rst
 .. _ECO 1: 11_eco1_disable.rst
+.. _Speed grade: 14_speed_grade.rst
 
 Other records: the clock measurement (`07_clock_measurement.rst`_), the worst
 paths and the congestion reading (`09_worst_paths.rst`_) and the hand-off view

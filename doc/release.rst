@@ -181,3 +181,60 @@ commit with its build kept, ``make eco1-handoff-checks`` and ``make
 handoff-check-spef`` then passed, and the check failed when given the 1.0 DEF
 against the ECO's run. ``make signoff`` was not run again from a clean clone
 after the fix.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0 GHz speed grade for the server part: release 1.1's
+routed layout after the timing ECO of ``grade/timing_eco.tcl``, built by ``make
+1ghz`` into the layout of commit 189d471. Its ports, pins, outline, supplies,
+placement, clock tree and logic are 1.1's (sign-off's frozen check, 0 changes
+each); 144 cells changed to faster threshold-voltage flavours of the same
+footprint. Its constraints are ``constraints/1ghz`` (``clk`` at 1.000 ns), and its
+views are committed under ``views/1ghz/``, written by ``make 1ghz-handoff-views``,
+with ``views/1ghz/MANIFEST`` for the build products.
+
+===================================== ==================================
+View                                  md5
+===================================== ==================================
+``views/1ghz/lef/btb.lef``            9fdbb86d1de47cb485a969699342d501
+``views/1ghz/lib/btb_func_SS.lib``    e3e571c881c78bdf223500769bce0219
+``views/1ghz/lib/btb_func_TT.lib``    46e1eb8eb6421da62c6203a41db7f430
+``views/1ghz/lib/btb_func_FF.lib``    0ed2948f9a80866722adafe9f0305347
+``views/1ghz/lib/btb_shift_SS.lib``   85080b1569a4f9419afdd5eb71304921
+``views/1ghz/lib/btb_shift_TT.lib``   9e43e83ea969475b5f25d70b83139a2e
+``views/1ghz/lib/btb_shift_FF.lib``   bab0dd9274596f3243d9f03783146cfd
+``views/1ghz/sdc/btb_func.sdc``       65611a9a3bbb3a06f7b4f2201721882a
+``views/1ghz/sdc/btb_shift.sdc``      8ace6b11c62b0b8865dcdd42882eee1c
+``views/1ghz/sdc/btb_common.sdc``     8b038eed7b588b99aedb88a15d3041ed
+``views/1ghz/sdc/btb_scan.sdc``       518d3593f1a87bbc03440c3da23a6acb
+``final/btb.def`` (build)             4df42c1f4767175587297026ec337c7f
+``gds/btb.gds`` (build)               b2c75bfc341ee6b319e778d704fe9be0
+``netlist/btb.v`` (build)             fa2985f71038bebdbb7a71adef8f1ae0
+``netlist/btb.pg.v`` (build)          f9638f961a8943284ae2c699f13e2a96
+``spef/btb.spef`` (build)             2f002fae49979b5af2f3fd2d6c19b883
+===================================== ==================================
+
+Release 1.2 is not signed off. ``signoff run signoff/btb_1ghz.toml --record``
+on the layout of commit 189d471 gave SIGNOFF OPEN: 27 checks passed, with every
+timing, layout, deck and logic check, frozen, goals, rebuilt and the fault
+``grade_slvt_swap``; open are the locked bench's ``saturate`` run at 1.0 ns (bench
+and gatesim) and coverage and mutants, which that run prevents. The cause is a
+counter of release 1.1's function, which the grade keeps, not the timing: the
+testbench document (section Release 1.2) and the run record of the speed grade
+give it, and ``signoff/pending`` lists the four items. A ``--release`` run fails
+on them by rule.
+
+What was run on the grade's layout, in the working tree:
+
+- ``signoff run signoff/btb_1ghz.toml --record``: SIGNOFF OPEN as above; setup
+  +56.6 ps at SS, hold +12.9 ps at FF in both modes, power 78.68 mW, IR 0.64%.
+- ``signoff run signoff/btb_eco1.toml --only timing -D layout=build/1ghz``: the
+  1.2 layout with release 1.1's 900 MHz constraints, every timing check passed
+  (setup +167.7 ps at SS, hold +12.9 ps at FF).
+- ``make 1ghz-scan-shift``, ``1ghz-xprop``, ``1ghz-clock-report``,
+  ``1ghz-vt-share``, ``1ghz-check-floorplan-final``, ``1ghz-check-eco`` and
+  ``1ghz-handoff-checks``: all pass.
+
+What was not run beyond the limits listed for 1.0 and 1.1: coverage and
+mutants at 1.0 ns, and the ring crossings at more than one phase at 1.0 ns.

@@ -159,3 +159,36 @@ the bench caught.
 The fault ``eco1_prediction_tied`` of ``signoff/btb_eco1.toml`` removes the
 ``PREDICTION`` term from ``show`` in the copy's ``btb_target``, and the
 white-box bench at ``REGION_ENTRIES`` 80 then fails in the ``ring`` run.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 1.0 GHz speed grade of release 1.1's layout, and its function
+is release 1.1's. Its design description (``grade/design.json``) names the
+patched copy with ``clk`` at 1.0 ns, and the locked bench runs at that period in
+sign-off's bench, gate-level, coverage and mutants checks of
+``signoff/btb_1ghz.toml``, with the ring clock at 10 ns. The four-state bench
+(``make 1ghz-xprop``) runs at its own period on the same RTL. The bench, the
+model and their patches are used as released.
+
+At 1.0 ns the ring clock is exactly ten core periods, so every ring edge falls
+at the same phase of the core clock (0.2 ns before a rising core edge), and the
+crossings of the ring node and the register block are simulated at that one
+phase only. The runs of the same RTL at 1.111 ns (``signoff/btb_eco1.toml`` and
+``make eco1-bench-configs``) sweep the phase, since 10 ns is not a multiple of
+1.111 ns.
+
+Eleven of the twelve runs pass at 1.0 ns, in sign-off's port build and in the
+white-box build (``DESIGN_JSON=grade/design.json bash tools/bench.sh OUT 80``).
+``saturate`` fails: it reads ``LOOKUP_STALLS`` as 7 after counting 6 stalls at
+the ports. The clear that the run requests after its stall phase starts in the
+cycle of a stall pulse, which the RTL counts, while the bench sees that cycle's
+``fetch_ready`` of 0 as the clear's first and counts no stall. At 1.0 ns the
+clear starts in that cycle in every run; the run also fails at 1.02 ns and
+passes at 0.98, 1.05, 1.111 and 1.2 ns. The fault is in the counter's RTL of all
+three releases, not in timing (run record of the speed grade, section The
+saturate run at 1.0 ns). The run stays in the bench as a listed miss, and
+sign-off's bench, gatesim, coverage and mutants items of the grade stand in
+``signoff/pending``. Coverage and mutants of the same RTL at 1.111 ns are
+release 1.1's (100%, 28 of 30 and 20 of 20, with the two survivors of the table
+above).

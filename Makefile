@@ -137,15 +137,17 @@ signoff: final handoff eco1-handoff 1ghz-handoff
 	@mkdir -p build/signoff
 	@results=(); failed=0; \
 	for config in $(top) $(top)_eco1 $(top)_1ghz; do \
+	  start=$$SECONDS; \
 	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 2>&1 | tee build/signoff/$$config.log || true; \
 	  verdict=$$(tail -1 build/signoff/$$config.log); \
-	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict"); \
-	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict}"); failed=$$((failed + 1)); fi; \
+	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict ($$((SECONDS - start)) s)"); \
+	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict} ($$((SECONDS - start)) s)"); failed=$$((failed + 1)); fi; \
 	done; \
 	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop; do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check"); \
-	  else results+=("FAIL  $$check"); failed=$$((failed + 1)); fi; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check ($$((SECONDS - start)) s)"); \
+	  else results+=("FAIL  $$check ($$((SECONDS - start)) s)"); failed=$$((failed + 1)); fi; \
 	done; \
 	echo "=== summary"; \
 	printf '%s\n' "$${results[@]}"; \

@@ -238,3 +238,38 @@ What was run on the grade's layout, in the working tree:
 
 What was not run beyond the limits listed for 1.0 and 1.1: coverage and
 mutants at 1.0 ns, and the ring crossings at more than one phase at 1.0 ns.
+
+Release runs of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+From clean clones of commit 97bcf91, each with an empty ``build/``; later
+commits change documents and the timing printout of ``make signoff``. The runs
+shared the machine, so their times are longer than alone. ``make signoff``
+built the three layouts and their views in 9 minutes, then ran the sign-off of
+``btb`` in 28 minutes, ``btb_eco1`` in 45 (beside the ``--release`` run) and
+``btb_1ghz`` in 30, and the own checks in 31, of which the bench at three sizes
+took most. Its summary counts the OPEN verdict of ``btb_1ghz`` as its one
+failure, since only SIGNOFF PASS is signed off.
+
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make signoff``                                        SIGNOFF PASS for ``btb`` (31 passed) and for
+                                                        ``btb_eco1`` (32 passed); SIGNOFF OPEN for
+                                                        ``btb_1ghz`` (28 passed, record 19 of 19; open
+                                                        the four pending items); all 23 own checks
+                                                        passed on the three layouts; 140 minutes
+``--release`` run of ``signoff/btb_1ghz.toml``          SIGNOFF FAIL: 28 passed (rebuilt, frozen,
+                                                        goals, the fault, record 19 of 19), failed
+                                                        bench, coverage, mutants and gatesim, the
+                                                        four open items, which a release run fails by
+                                                        rule; 33 minutes with ``make 1ghz
+                                                        1ghz-handoff``
+``.ci/run`` with an empty ``HOME``                      14 passed, 0 failed (the 1.2 source sign-off
+                                                        OPEN); 11 minutes
+======================================================= ==============================================
+
+The clone of ``make signoff`` rebuilt the three final DEFs to the md5 sums of
+their manifests: 2c6008c702cebe428e164222960c28b5 (1.0),
+f5f7b6713c0f402e35849b7db06af0c5 (1.1) and 4df42c1f4767175587297026ec337c7f
+(1.2).

@@ -165,6 +165,14 @@ bench's ``saturate`` run at 1.0 ns, on RTL (bench) and on both netlists
 (gatesim), and so coverage and mutants, which could not be measured; see
 below. The run wrote the grade's rows of ``runs/signoff.csv``.
 
+From a clean clone of commit 97bcf91, ``make signoff`` rebuilt the grade's
+final DEF to md5 4df42c1f4767175587297026ec337c7f and its run of
+``signoff/btb_1ghz.toml`` gave the same verdict, 28 passed with the record's 19
+figures within 2%; the ``--release`` run from a second clone failed on the four
+open items only. Neither sign-off's timing logs nor the stage's log show a
+warning of a path delay ending on a pin that paths go on from, which 1.0's
+constraints give 60 times a run.
+
 The own checks on the grade's layout pass: ``make 1ghz-scan-shift`` (15 core
 chains, chain 1 of 572, ring chain of 102), ``1ghz-xprop`` (the locked
 four-state bench, at its own period, on release 1.1's function),

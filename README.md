@@ -125,9 +125,9 @@ generated file; make it a link to a scratch folder before the first run.
 Each stage is redone when the content of one of its inputs changes.
 
 The landing test runs these steps, the first two in order and the rest side by
-side, and took 14 min 53 s on a clean clone with an empty HOME (15 cores,
+side. The times below are from a clean clone with an empty HOME (15 cores,
 shared with other runs; commit e6351c9's `.ci/run` on the sources of commit
-189d471). A step that fails is judged and named at the end; a sign-off run
+189d471), 14 min 53 s in all; on commit 97bcf91 the same steps took 11 min 6 s. A step that fails is judged and named at the end; a sign-off run
 passes with SIGNOFF PASS, OPEN or PARTIAL.
 
 | Level | Step | Time (s) |
@@ -147,9 +147,10 @@ passes with SIGNOFF PASS, OPEN or PARTIAL.
 | 1.2 | Early sign-off on the synthesized netlist | 68 |
 | 1.0, 1.1 | Bench at `REGION_ENTRIES` 48, 64 and 80 (`make bench-configs`) | 885 |
 
-`make signoff` runs outside CI; each whole sign-off run takes 30 to 40 minutes
-and the three run one after the other, with the layouts and views built first
-and the own checks after (times in `doc/release.rst`).
+`make signoff` runs outside CI. From a clean clone of commit 97bcf91 it took 140
+minutes: the three layouts and their views in 9, the sign-off of 1.0 in 28, of
+1.1 in 45 and of 1.2 in 30 (one after the other, on a shared machine), then the
+own checks of every level in 31, most of it the bench at three sizes.
 
 ## Status
 
@@ -183,7 +184,15 @@ Release 1.2 (speed grade), on the layout of commit 189d471; not signed off:
 - Own checks on the grade's layout pass: scan shift, four-state run, clock
   report, SLVT share, floorplan and scan targets, ECO report, hand-off views
   (committed in `views/1ghz/`).
-- The landing test runs the three levels side by side in about 15 minutes.
+- From a clean clone of commit 97bcf91, `make signoff` rebuilt the three final
+  DEFs to their manifests' md5 sums, gave SIGNOFF PASS for 1.0 (31 passed) and
+  1.1 (32 passed) and SIGNOFF OPEN for 1.2 (28 passed, the four open items), and
+  all 23 own checks passed on the three layouts, the 1.1 hand-off SPEF check
+  that had failed at release 1.1 included, in 140 minutes. The `--release` run
+  of 1.2 failed on the same four items only, as a release run must while they
+  are open ([doc/release.rst](doc/release.rst), section Release 1.2).
+- The landing test runs the three levels side by side: 14 steps passed in 11
+  minutes on a clean clone of commit 97bcf91 with an empty HOME.
 
 Closed in release 1.1, on the ECO layout of commit 9511dc2:
 
@@ -255,12 +264,6 @@ Open and known weaknesses (all releases unless stated):
   the queue's input clock gate; more needs an RTL change (a register ahead of
   the gate's enable) or a wider update budget.
 - At 1.000 ns the bench simulates the ring crossings at one phase only.
-- From a clean clone of the release commit 5ca41fe, `make signoff` gave SIGNOFF
-  PASS for both configurations and passed 17 of its 18 own checks. The hand-off
-  SPEF check of 1.1 failed, because it took the frozen start's DEF for a second
-  layout; it was fixed at commit 4459913 and passed on that clone's build, but
-  `make signoff` was not rerun from a clean clone after the fix
-  ([doc/release.rst](doc/release.rst), section Release 1.1).
 - The ECO's edits were written by hand from the RTL patch. Their proof is the
   equivalence of the final netlist with the patched RTL and the bench on that
   netlist; no tool derived them.

@@ -35,10 +35,10 @@ builds (`make 1ghz`: the timing ECO in [grade/](grade/README.rst) on a copy of
 the routed 1.1 database; commit 59711f5 and later rebuild the same final DEF),
 judged by the whole sign-off run `signoff run signoff/btb_1ghz.toml --record`
 (configuration of commit 34e7d85, rows in `runs/signoff.csv`), and by the
-project's own scripts on the same layout. **Release 1.2 is not signed off**: that run gave SIGNOFF OPEN, with
-every timing, layout, deck and logic check passed, and the locked bench's
-`saturate` run failing at 1.0 ns on a counter of the 1.1 function (see Open
-below).
+project's own scripts on the same layout. **Release 1.2 is not signed off**:
+that run gave SIGNOFF OPEN, with every timing, layout, deck and logic check
+passed, and the locked bench's `saturate` run failing at 1.0 ns on a counter of
+the 1.1 function (see Open below).
 
 ![Routed layout](doc/layout.png)
 

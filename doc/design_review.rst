@@ -7,8 +7,11 @@ case, and the plan was changed as the fix column says. A second reading of the
 plan added the cases R-1 to R-3. Release 1.1's change, the ``DISABLE``
 register, was reviewed in the same way before its RTL patch was written, by a
 reviewer given only its specification change, the ECO's plan and the interface
-specification, which gave ECO-1 to ECO-6. The last column names the test or
-run that covers each fault.
+specification, which gave ECO-1 to ECO-6. The plan of the 1.0 GHz speed grade
+(release 1.2) and release 1.3's change, which keeps a stall pulse in a clear
+requested over the ring out of ``LOOKUP_STALLS``, were reviewed in the same way
+and gave SG-1 to SG-5 and ES-1 to ES-4. The last column names the test or run
+that covers each fault.
 
 ================ ======== ============================================= ============================================= =============================================
 Id               Severity Failing case                                  Fix                                           Covered by
@@ -88,4 +91,40 @@ ECO-5            low      The plan quoted 1.0 slacks of other paths for The nets
 ECO-6            low      Software that reads 0x0A during a reset or a  The register map tells software to read       Testbench run ring, clears-and-resets part
                           clear gets an error from 1.1 too, and takes   DISABLE after a successful read of ID with no (requests during a reset or a clear refused)
                           the block for 1.0.                            clear requested since.                        and register part (reads after the clear)
+SG-1             high     The plan let coverage and mutants of the 1.1  In 1.2 the ``saturate`` run fails at 1.0 ns,  Sign-off's coverage and mutants on release
+                          copy stand for the grade, with the survivors  so neither could be measured at the grade's   1.3's configuration at 1.0 ns
+                          listed in the document Jararaca-BTB           period.
+                          testbench.
+SG-2             medium   The hand-off rules copied every               The grade's constraints are kept in a folder  ``make signoff`` rebuilding 1.0 and 1.1 to
+                          ``constraints/*.sdc`` and read                of their own, and each level has its own      their manifests, and sign-off's rebuilt check
+                          ``btb_$mode.sdc`` by name, so a 1.0 ns SDC    hand-off rules.
+                          would have entered the released views.
+SG-3             medium   A fresh layout in the frozen outline fails    The grade keeps 1.1's placement.              ``make 1ghz-check-floorplan-final`` and
+                          the 54% floorplan check once synthesis at 1.0                                               ``make 1ghz-scan-shift`` on the grade's
+                          ns adds logic.                                                                              layout
+SG-4             medium   CI would have run early sign-off on one level Every level keeps its lock, design, bench and The landing test (CI)
+                          only.                                         early sign-off steps in CI.
+SG-5             low      At 1.0 ns the 10 ns ring clock is an exact    The runs at 1.111 ns sweep the alignment.     Release 1.3's drifting-ring runs at 1.0 ns
+                          multiple of the core period, so the crossing  This missed a case, because the one alignment
+                          is simulated at one alignment.                at 1.0 ns met a clear starting on a stall
+                                                                        pulse, which no run at 1.111 ns had met.
+ES-1             high     Gating the event by ``clear_active`` alone    The event is gated by ``clear_request |       The three cases of the new run
+                          misses a stall pulse in the cycle of          clear_active``, and the interface             ``clear_stall``, and the sign-off fault that
+                          ``clear_request``. It makes ``fetch_ready`` 0 specification states the rule.                gates by ``clear_active`` alone
+                          one cycle before the clear does, in the cycle
+                          in which ``upd_ready`` falls for the clear.
+                          The released bench takes that cycle as the
+                          clear's first and counts no stall, so the
+                          counter still reads one too many.
+ES-2             medium   The released bench already holds sign-off's   The new runs are an extra bench in release    The design check of the 1.3 level in CI
+                          twelve runs, so runs added in the design      1.3's sign-off configuration, and ``make
+                          description fail the design check.            eco2-clear-bench`` runs them at 1.111 ns and
+                                                                        1.0 ns.
+ES-3             medium   ``make signoff`` cannot give SIGNOFF PASS at  The release bar is that 1.0, 1.1 and 1.3      ``make signoff`` of release 1.3 in a clean
+                          every level while 1.2 stays open on its       pass, and that 1.2 stays open on exactly its  clone
+                          listed erratum.                               four pending rows.
+ES-4             low      In simulation without delays, moving the ring The ring period is not a multiple of the core The drifting-ring runs and their count of the
+                          clock's start within one core cycle gives at  period (10.05 ns).                            cases met
+                          most two edge orders, so a sweep of start
+                          times repeats cases.
 ================ ======== ============================================= ============================================= =============================================

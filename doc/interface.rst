@@ -216,7 +216,10 @@ Each bank can do one access a cycle. A lookup owns the bank of its set in the
 cycle after it is accepted. Processing a branch reads its bank and later writes
 it, each in a cycle that no lookup uses. An update that has waited 16 cycles for
 a free cycle of its bank clears ``fetch_ready`` for one cycle, which leaves the
-bank free two cycles later. The stalls are counted in ``LOOKUP_STALLS``.
+bank free two cycles later. The stalls are counted in ``LOOKUP_STALLS``, except
+those that fall in a clear requested over the ring. A stall pulse in such a
+clear still clears ``fetch_ready`` and frees the bank, but is not counted (see
+`Clear`_).
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,7 +330,7 @@ During a clear both ready outputs are 0 and the block is busy to the ring. A
 clear requested over the ring:
 
 1. starts once the ring write that requested it has been answered;
-2. sets ``fetch_ready`` and ``upd_ready`` to 0;
+2. sets ``upd_ready`` to 0, and ``fetch_ready`` to 0 one cycle later;
 3. completes the write of the branch being processed, if its read has been
    done, and abandons a running reclaim;
 4. discards the queued branches not yet processed, adding their number to
@@ -338,6 +341,22 @@ clear requested over the ring:
 Every lookup accepted before the clear is answered from the table as it was
 before the clear. No lookup accepted after the clear hits until a new branch is
 installed.
+
+A clear requested over the ring starts at the ports in the cycle in which
+``upd_ready`` falls for it, and ``fetch_ready`` is 0 for the clear from the
+next cycle until the clear ends. With a full queue ``upd_ready`` is already 0,
+and the clear's first cycle is the one before ``fetch_ready`` is 0 for the
+clear. The update path can still cause a stall in the clear's first cycles,
+while lookups accepted before the clear hold the bank it waits for. The stall
+keeps its effect on the bank, and a stall in the first cycle makes
+``fetch_ready`` fall there, together with ``upd_ready``. No stall is counted in
+``LOOKUP_STALLS`` from the clear's first cycle until the clear ends, whether or
+not a stall pulse falls in those cycles. A stall in the cycle before the first
+is counted.
+
+Releases 1.0 to 1.2 count a stall pulse that falls in the clear's first cycles
+(an erratum, described in the Jararaca-BTB integration guide), and release 1.3
+does not.
 
 Resets
 ------

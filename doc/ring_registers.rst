@@ -90,6 +90,16 @@ Bits    Field             Meaning
 15:0    ``COUNT``         Events counted since the last core reset
 ======= ================= ===============================================
 
+``LOOKUP_STALLS`` counts the cycles in which a stall of the update path holds
+``fetch_ready`` at 0. No stall is counted from the first cycle of a clear
+requested over the ring, the cycle in which ``upd_ready`` falls for it, until
+the clear ends, although a stall pulse in those cycles still holds
+``fetch_ready`` at 0 and frees the bank. A stall in the cycle before is counted.
+The interface specification gives the cycles in its sections Bank sharing and
+Clear. Releases 1.0 to 1.2 also count a stall pulse in the clear's first cycles,
+so the counter can read one more than the stalls seen at the ports for each
+such clear (an erratum). Release 1.3 does not.
+
 ``DISABLE`` (0x0A)
 
 ======= ================= ===============================================

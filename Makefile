@@ -24,8 +24,8 @@ all: synth
 define content_stamp
 $(stamps)/$(1).sum: FORCE $(3)
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+	@md5sum $(2) > $$@.$$$$$$$$.new; \
+	if cmp -s $$@.$$$$$$$$.new $$@; then rm $$@.$$$$$$$$.new; else mv $$@.$$$$$$$$.new $$@; echo "inputs of $(1) changed"; fi
 endef
 
 FORCE:
@@ -77,6 +77,7 @@ endif
 -include tb/bench.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include eco2/eco2.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place

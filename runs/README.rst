@@ -42,7 +42,7 @@ which changed 144 cells in place and kept the global route.
 .. _Hold margin: 06_hold_margin.rst
 .. _Hold at its cause: 08_hold_at_cause.rst
 .. _ECO 1: 11_eco1_disable.rst
-.. _Speed grade: 14_speed_grade.rst
+.. _Speed grade: 12_speed_grade.rst
 
 Other records: the clock measurement (`07_clock_measurement.rst`_), the worst
 paths and the congestion reading (`09_worst_paths.rst`_) and the hand-off view

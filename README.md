@@ -171,7 +171,7 @@ Release 1.2 (speed grade), on the layout of commit 189d471; not signed off:
   changed 144 cells in place to faster flavours (121 swaps, 23 same-width
   sizes), added, moved and removed none, and routed 53 nets again: setup +56.6
   ps at SS, hold +12.9 ps at FF in both modes, no endpoint within 50 ps, SLVT
-  1.63%, leakage up about 1 uW ([runs/14_speed_grade.rst](runs/14_speed_grade.rst)).
+  1.63%, leakage up about 1 uW ([runs/12_speed_grade.rst](runs/12_speed_grade.rst)).
   The margin stops at the path from `upd_valid` into the queue's input clock
   gate: its five cells are SLVT and the gate, a clock-tree cell, is clocked 92
   ps before the registers' mean.

@@ -77,6 +77,18 @@ eco2-changes: eco2
 	tail -1 $(eco2_dir)/reports/changes.txt
 	tail -1 $(eco2_dir)/reports/gds_layers.txt
 
+# slack of the paths through the new gate and from the clear registers, one
+# corner a session, on a sign-off run's layout and extraction (NEW_PATHS_RUN)
+NEW_PATHS_RUN ?= build/signoff/btb_eco2
+.PHONY: eco2-new-paths
+eco2-new-paths:
+	@mkdir -p $(eco2_dir)/reports
+	for corner in SS FF; do \
+	  SDC_FUNC=$(grade_sdc) PLATFORM_DIR=$(wildcard $(platform)) NEW_PATHS_RUN=$(NEW_PATHS_RUN) NEW_PATHS_CORNER=$$corner \
+	    $(PNR_RUN) -log $(eco2_dir)/reports/new_paths.$(notdir $(NEW_PATHS_RUN)).$$corner.log eco2/new_paths.tcl || exit 1; \
+	done
+	grep -h '^new paths' $(eco2_dir)/reports/new_paths.$(notdir $(NEW_PATHS_RUN)).*.log
+
 # the same layout timed with release 1.1's 900 MHz constraints and port budgets
 eco2-timing-900: eco2
 	signoff run signoff/btb_eco1.toml --only timing -D layout=$(eco2_dir) --out build/signoff-eco2-at-900 -j 4 \

@@ -149,6 +149,20 @@ foreach net [list $event_net $request_n $active_n] {
 global_route -end_incremental
 puts $edit_report "edits: 1 cell, 1 net added, $rerouted nets taken up"
 
+# The edited nets are routed here, so that the stage's repair times them on
+# their extracted wires. Left unrouted, they were timed as ideal wires, and
+# the repair padded the 73 um event net with a hold cell that its wire makes
+# needless (84.7 ps of hold at FF with it).
+set drc_file [file join $build_dir reports eco2_drc.rpt]
+detailed_route -output_drc $drc_file -verbose 1
+set drc_report [open $drc_file]
+set violations [regexp -all {violation type} [read $drc_report]]
+close $drc_report
+if {$violations > 0} {
+  eco_fail "$violations router violations after routing the edited nets"
+}
+puts $edit_report "edited nets routed, no router violation"
+
 # The repair that follows may change only the new gate and its nets.
 foreach inst [$block getInsts] {
   if {$inst ne $and_gate} {

@@ -32,8 +32,8 @@ grade_eco_inputs = grade/timing_eco.tcl $(grade_hooks) flow/settings.tcl $(wildc
 ifneq ($(LAYOUT_DIR),$(grade_dir))
 $(grade_dir)/stamps/timing_eco.sum: FORCE
 	@mkdir -p $(@D)
-	@md5sum $(grade_eco_inputs) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of the timing ECO changed"; fi
+	@md5sum $(grade_eco_inputs) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "inputs of the timing ECO changed"; fi
 
 $(grade_dir)/eco/$(top).odb: $(grade_dir)/stamps/timing_eco.sum
 	@mkdir -p $(@D)

@@ -96,9 +96,10 @@ check-floorplan: $(placed_dir)/$(top).def
 	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
 
 # README picture of the routed layout
+# the current release's layout: release 1.3
 .PHONY: layout-picture
-layout-picture: build/$(top)/final/$(top).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
+layout-picture: eco2 flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco2/final/$(top).def PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
 	  $(LAYOUT_VIEW_RUN) flow/picture.tcl
 
 # four-state run after reset
@@ -134,23 +135,7 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
-signoff: final handoff eco1-handoff 1ghz-handoff
-	@mkdir -p build/signoff
-	@results=(); failed=0; \
-	for config in $(top) $(top)_eco1 $(top)_1ghz; do \
-	  start=$$SECONDS; \
-	  signoff run signoff/$$config.toml --out build/signoff/$$config -j 8 2>&1 | tee build/signoff/$$config.log || true; \
-	  verdict=$$(tail -1 build/signoff/$$config.log); \
-	  if [[ $$verdict =~ ^SIGNOFF\ PASS ]]; then results+=("pass  sign-off $$config: $$verdict ($$((SECONDS - start)) s)"); \
-	  else results+=("FAIL  sign-off $$config: $${verdict:-no verdict} ($$((SECONDS - start)) s)"); failed=$$((failed + 1)); fi; \
-	done; \
-	for check in $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop; do \
-	  echo "=== $$check"; \
-	  start=$$SECONDS; \
-	  if $(MAKE) --no-print-directory $$check; then results+=("pass  $$check ($$((SECONDS - start)) s)"); \
-	  else results+=("FAIL  $$check ($$((SECONDS - start)) s)"); failed=$$((failed + 1)); fi; \
-	done; \
-	echo "=== summary"; \
-	printf '%s\n' "$${results[@]}"; \
-	echo "$$failed of $$(( $(words $(signoff_checks) $(eco1_checks) $(grade_checks)) + 5 )) failed"; \
-	[ $$failed -eq 0 ]
+signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff
+	bash flow/signoff_levels.sh $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop \
+	  $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop $(addprefix eco2-,$(eco2_checks)) eco2-xprop \
+	  eco2-bench-configs eco2-clear-bench eco2-timing-900

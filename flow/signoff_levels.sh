@@ -1,0 +1,65 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+levels=(btb btb_eco1 btb_1ghz btb_eco2)
+jobs=${SIGNOFF_JOBS:-4}
+mkdir -p build/signoff
+
+# Release 1.2 stays open on its listed erratum, so its run is expected to end
+# SIGNOFF OPEN on exactly these checks, each with its rows in signoff/pending.
+declare -A expected_open=([btb_1ghz]="bench coverage gatesim mutants")
+declare -A expected_rows=([btb_1ghz]=4)
+
+# sign-off runs side by side; SIGNOFF_RUNS=0 judges the logs of the last runs again
+for level in "${levels[@]}"; do
+    [ "${SIGNOFF_RUNS:-1}" = 0 ] && break
+    (
+        start=$SECONDS
+        signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$jobs" > "build/signoff/$level.log" 2>&1
+        echo $((SECONDS - start)) > "build/signoff/$level.seconds"
+    ) &
+done
+wait
+
+results=()
+failed=0
+for level in "${levels[@]}"; do
+    verdict=$(tail -1 "build/signoff/$level.log")
+    seconds=$(cat "build/signoff/$level.seconds" 2>/dev/null || echo "?")
+    if [[ $verdict =~ ^SIGNOFF\ PASS ]]; then
+        results+=("pass  sign-off $level: $verdict ($seconds s)")
+        continue
+    fi
+    if [[ -n ${expected_open[$level]:-} && $verdict =~ ^SIGNOFF\ OPEN && $verdict =~ open:\ ([a-z_, ]+)\; ]]; then
+        open=$(tr ', ' '\n\n' <<< "${BASH_REMATCH[1]}" | grep -v '^$' | sort | xargs)
+        rows=$(grep -c "^$level:" signoff/pending)
+        if [ "$open" = "${expected_open[$level]}" ] && [ "$rows" -eq "${expected_rows[$level]}" ]; then
+            results+=("open  sign-off $level: not signed off, open on exactly its $rows rows of signoff/pending, as expected: $verdict ($seconds s)")
+            continue
+        fi
+    fi
+    results+=("FAIL  sign-off $level: ${verdict:-no verdict} ($seconds s)")
+    failed=$((failed + 1))
+done
+
+# own checks, one after another; each runs even after a failure
+for check in "$@"; do
+    echo "=== $check"
+    start=$SECONDS
+    if make --no-print-directory "$check"; then
+        results+=("pass  $check ($((SECONDS - start)) s)")
+    else
+        results+=("FAIL  $check ($((SECONDS - start)) s)")
+        failed=$((failed + 1))
+    fi
+done
+
+echo "=== summary"
+for level in "${levels[@]}"; do
+    echo "--- sign-off $level (build/signoff/$level.log)"
+    tail -3 "build/signoff/$level.log"
+done
+printf '%s\n' "${results[@]}"
+echo "$failed of $(( ${#levels[@]} + $# )) failed; a level marked open is not signed off"
+[ "$failed" -eq 0 ]

@@ -192,3 +192,96 @@ sign-off's bench, gatesim, coverage and mutants items of the grade stand in
 ``signoff/pending``. Coverage and mutants of the same RTL at 1.111 ns are
 release 1.1's (100%, 28 of 30 and 20 of 20, with the two survivors of the table
 above).
+
+Release 1.3
+-----------
+
+Release 1.3 stops ``LOOKUP_STALLS`` from counting a stall pulse that falls
+where a ring clear starts. The bench of the release is release 1.1's, unchanged,
+and its twelve runs are the sign-off limit, so the runs that check the fix
+stand in a second bench, ``btb_clear_tb``. It is made in the copy under
+``build/eco2/src`` from the released bench by ``eco2/bench.patch``, which
+renames the module and adds the plusarg ``+ring_ns`` (ring clock period, 10.0
+by default) and the run ``clear_stall``. The twelve released runs give the
+same output in both benches, at 1.0 ns and 1.111 ns in the white-box build.
+
+An update to a bank that lookups hold in every cycle waits 16 cycles and then
+stalls one, so ten not-taken misses to bank 3 under such lookups give a stall
+every 23 cycles. In each round of ``clear_stall`` a clear is requested over
+the ring while this train runs. With ``clear_request`` in cycle ``c``, the
+clear starts at the ports in cycle ``c + 1``, when ``upd_ready`` falls, and a
+stall pulse in cycle ``s`` holds ``fetch_ready`` at 0 in cycle ``s + 1``. The
+run tells four cases apart:
+
+========== ============ ==========================================================
+Case       Stall pulse  Seen at the ports
+========== ============ ==========================================================
+before     ``c - 1``    A stall cycle (``fetch_ready`` 0, ``upd_ready`` 1) just
+                        before ``upd_ready`` falls
+request    ``c``        ``fetch_ready`` 0 in the cycle in which ``upd_ready`` falls
+after      ``c + 1``    Hidden by the clear, and placed by the train's period one
+                        cycle after the fall
+later      ``c + 2``    Hidden by the clear, and placed two cycles after the fall
+========== ============ ==========================================================
+
+Only the stall of the before case is counted. The clear cannot move the
+train's pulses up to ``c + 2``, which is what lets the ports place the hidden
+cases. A round whose train is too short or uneven to place them is reported as
+unknown. After each clear ``LOOKUP_STALLS`` is read over the ring and must
+equal the stall cycles seen at the ports. The traffic starts after a delay
+that moves by one cycle a round for 32 rounds, and later rounds aim the delay
+at a case not yet met. The run fails if a case is still missing after 96
+rounds, and prints how often each was met::
+
+    clear_stall cases: before 2, request 2, after 2, later 2 (32 clears, 24 none, 0 unknown)
+
+In the white-box build each clear is also classified from
+``dut.u_update.stall_request``, ``dut.u_regs.clear_request`` and
+``dut.u_update.clear_active``. The run fails where the two classifications
+differ, or where ``upd_ready`` does not fall in the cycle after
+``clear_request``.
+
+At 1.0 ns a ring clock of 10 ns puts every ring edge at one phase of the core
+clock. At 10.05 ns, slower than the specification's 100 MHz, the ring edges
+move by 0.05 ns a ring cycle, and ``clear_stall`` adds up to 19 idle ring
+cycles before each request to bring its ring edge to the phase least visited.
+The run prints how many of 20 phases the requests met, which is all 20 at
+10.05 ns and at 1.111 ns, and one at 1.0 ns with 10 ns.
+
+The new runs are ``+test=clear_stall +ring_ns=10.0``,
+``+test=clear_stall +ring_ns=10.05`` and ``+test=clear +ring_ns=10.05``, each
+about 1 to 2 s long. They are the extra bench of release 1.3's sign-off
+configuration, whose coverage and mutants checks run them at 1.0 ns in the
+port build, and ``make eco2-clear-bench`` runs them at 1.111 ns and 1.0 ns in
+both builds.
+
+With ``CLEAR_BENCH_DESIGN=grade/design.json`` the make target runs them on
+release 1.2's RTL. There ``clear_stall`` fails at both core and both ring
+periods in both builds, on the request, after and later cases, and ``clear``
+passes. ``tests/cases/eco2_stall_event.py`` plants a fault in the copy, and
+``make eco2-clear-bench-fault`` runs the new runs at 1.0 ns on the copy as it
+stands, in the port build:
+
+================= ===================================== ======================================
+Fault             ``ev_stall``                          Result
+================= ===================================== ======================================
+``ungated``       ``stall_request``, as in releases     Both ``clear_stall`` runs fail on the
+                  1.0 to 1.2                            request, after and later cases
+``clear_active``  ``stall_request & ~clear_active``     Both ``clear_stall`` runs fail on the
+                                                        request case only
+none              ``stall_request & ~(clear_request |   All three runs pass
+                  clear_active)``
+================= ===================================== ======================================
+
+The first error line of each failing run is of the form ``LOOKUP_STALLS 30, 29
+stall cycles seen, after a clear of the request case``.
+
+The ``ring`` run with ``+ring_ns=10.05`` is not among the new runs. At 1.0 ns
+it passes in the white-box build and fails in the port build, where
+``UPDATES_APPLIED`` ends one short of the branches that the queue took. In
+one traced run the counter's clock gate did not open at a falling edge of
+``clk`` at which a bench process woke, 0.1 ns after a ring edge, and the run's
+stimulus changes when unrelated processes are added to the bench. At 10.05 ns
+such coincidences recur every 20 ring cycles, and at 10 ns there are none.
+The cause was not found, so this stays an open weakness of the bench at a
+drifting ring clock.

@@ -138,4 +138,4 @@ signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-f
 signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff
 	bash flow/signoff_levels.sh $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop \
 	  $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop $(addprefix eco2-,$(eco2_checks)) eco2-xprop \
-	  eco2-bench-configs eco2-clear-bench eco2-timing-900
+	  eco2-bench-configs eco2-bench-900 eco2-clear-bench eco2-timing-900

@@ -63,10 +63,22 @@ $(addprefix eco2-,$(eco2_checks)): eco2-%: eco2
 eco2-xprop: eco2-src
 	DESIGN_JSON=$(eco2_design) XPROP_OUT=$(eco2_dir)/xprop $(XPROP_RUN)
 
-# the released bench at REGION_ENTRIES 48, 64 and 80, at 1.111 ns
-eco2-bench-configs: eco2-src
+# the design description with the core clock at 1.111 ns
+.PHONY: eco2-design-900
+eco2-design-900:
+	@mkdir -p $(eco2_dir)
 	python3 -c 'import json; d = json.load(open("$(eco2_design)")); d["clocks"][0]["period_ns"] = d["clocks"][0]["target_ns"] = 1.111; json.dump(d, open("$(eco2_dir)/design_900.json", "w"), indent=2)'
+
+# the released bench at REGION_ENTRIES 48, 64 and 80, at 1.111 ns
+eco2-bench-configs: eco2-src eco2-design-900
 	DESIGN_JSON=$(eco2_dir)/design_900.json $(MAKE) --no-print-directory bench_work=build/bench-work-eco2 bench-configs-one-design
+
+# the released bench at 1.111 ns on the RTL and on both netlists, by sign-off's bench and gatesim checks
+.PHONY: eco2-bench-900
+eco2-bench-900: eco2 eco2-design-900
+	signoff run signoff/btb_eco2.toml --only bench,gatesim -D design_json=$(eco2_dir)/design_900.json \
+	  --out build/signoff-eco2-bench-900 -j 4 2>&1 | tee build/signoff-eco2-bench-900.log
+	tail -1 build/signoff-eco2-bench-900.log | grep -q '^SIGNOFF PARTIAL'
 
 # layers of the GDS in which release 1.3 differs from release 1.2, and the cell and net changes
 .PHONY: eco2-changes

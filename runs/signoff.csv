@@ -50,3 +50,20 @@ btb_eco1,setup_slack_ns,0.112211
 btb_eco1,synth_cells,34511
 btb_eco1,timed_endpoints,39732
 btb_eco1,wire_length_um,539957
+btb_eco2,bench_capacity_entries,16384
+btb_eco2,bench_cycles,20000
+btb_eco2,bench_lookup_latency_cycles,5
+btb_eco2,bench_lookups_per_kcycle,1000
+btb_eco2,cell_area_um2,6704.12
+btb_eco2,core_area_um2,53867.2
+btb_eco2,die_area_um2,55931.2
+btb_eco2,excepted_endpoints,224
+btb_eco2,exceptions,8
+btb_eco2,hold_slack_ns,0.012941
+btb_eco2,max_delays_ns,1
+btb_eco2,period_ns,1
+btb_eco2,power_mw,78.6754
+btb_eco2,setup_slack_ns,0.056695
+btb_eco2,synth_cells,34538
+btb_eco2,timed_endpoints,39732
+btb_eco2,wire_length_um,539996

@@ -1,8 +1,11 @@
 include = "signoff/btb_eco2.limits.toml"
-design = "eco2/design.json"
+design = "$design_json"
 
+# the layout under judgement, and the design description; make eco2-bench-900
+# gives one at 1.111 ns, to run the released bench on RTL and netlists there
 [vars]
 layout = "build/eco2"
+design_json = "eco2/design.json"
 
 [files]
 synth = "build/eco2/synth/btb.v"

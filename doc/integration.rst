@@ -25,8 +25,25 @@ Release     Part                      Core clock   What it is
                                                    a functional ECO on the 1.0 layout
 1.2         1.0 GHz server cores      1.000 ns     1.1's layout after a timing ECO:
                                                    144 cells changed to faster
-                                                   threshold-voltage flavours in place
+                                                   threshold-voltage flavours in place;
+                                                   not signed off, replaced by 1.3
+1.3         both parts                1.000 ns and 1.2's layout with ``LOOKUP_STALLS``
+                                      1.111 ns     corrected around a clear, a functional
+                                                   ECO of one gate
 =========== ========================= ============ ========================================
+
+Release 1.3 is the release for both parts. It differs from 1.2 in one AND3
+cell, placed in a free site, and four nets routed again: the stall event of
+``LOOKUP_STALLS`` is gated from a ring clear's first cycle until the clear ends
+(see `LOOKUP_STALLS erratum of releases 1.0 to 1.2`_). Its outline, pins,
+supplies, placement of every 1.2 cell and clock tree are 1.2's, so a top built
+on 1.2's abstract takes 1.3's unchanged, and its timing and power figures are
+1.2's to within 0.6 ps of setup and 0.1 uW. Its views are in ``views/eco2/``:
+the 1.0 GHz part times it with ``views/eco2/sdc``, and the 900 MHz part with
+``views/eco1/sdc``, with which the 1.3 layout passes every timing check
+(+167.7 ps of setup at SS, +12.9 ps of hold at FF). Its GDS differs from 1.2's
+in the base and middle-of-line layers of the new cell (Active, GCut, LIG,
+LISD, V0, SDT), in M1 to M7 and V1 to V6, and in nothing above M7.
 
 The three releases have the same outline, pins, pin order and supplies, and the
 same clock tree; 1.1 and 1.2 have the same function, and 1.1 and 1.2 differ
@@ -55,7 +72,7 @@ constraints; their arcs were not compared with views written at 900 MHz.
 Release 1.2 is not signed off: the locked testbench fails one run at 1.0 ns, on
 a counter of release 1.1's function that the grade keeps (see `LOOKUP_STALLS
 erratum of releases 1.0 to 1.2`_). The figures below are 1.0's unless a table
-names 1.1 or 1.2.
+names 1.1, 1.2 or 1.3.
 
 Pins
 ----

@@ -273,3 +273,486 @@ The clone of ``make signoff`` rebuilt the three final DEFs to the md5 sums of
 their manifests: 2c6008c702cebe428e164222960c28b5 (1.0),
 f5f7b6713c0f402e35849b7db06af0c5 (1.1) and 4df42c1f4767175587297026ec337c7f
 (1.2).
+
+Release 1.3
+-----------
+
+Release 1.3 serves both parts. It is release 1.2's routed layout with a
+functional ECO: the stall event of ``LOOKUP_STALLS`` is gated by the ring
+clear's request and the running clear, so that no stall is counted from a
+clear's first cycle at the ports until it ends (interface specification,
+sections Bank sharing and Clear). ``make eco2`` applies ``eco2/rtl.patch``
+after release 1.1's patch to a copy and runs ``eco2/edit.tcl`` on a copy of the
+routed 1.2 database, which builds the layout of commit 29932d3: one ``AND3x1``
+added in a free site, four nets routed again, no other cell added, removed,
+resized or moved. Its ports, pins, outline, placement of every 1.2 cell and
+clock tree are 1.2's (sign-off's frozen check). It is signed off at 1.0 GHz
+with the constraints of ``constraints/1ghz``, and timed at 900 MHz with
+release 1.1's. Its views are committed under ``views/eco2/``, written by
+``make eco2-handoff-views``, with ``views/eco2/MANIFEST`` for the build
+products. The abstract and the constraints are 1.2's.
+
+===================================== ==================================
+View                                  md5
+===================================== ==================================
+``views/eco2/lef/btb.lef``            9fdbb86d1de47cb485a969699342d501
+``views/eco2/lib/btb_func_SS.lib``    cbea2caeafb430989bb708d72327b29c
+``views/eco2/lib/btb_func_TT.lib``    574bae8a0a796d163bbbbeca6243b90c
+``views/eco2/lib/btb_func_FF.lib``    09e8b845e277d1c1c261f3f6fa43ce1a
+``views/eco2/lib/btb_shift_SS.lib``   b2ce68abd8e028ea8451fea676dace18
+``views/eco2/lib/btb_shift_TT.lib``   34946179fadbcb55d77ec3bd0f399dc9
+``views/eco2/lib/btb_shift_FF.lib``   904950ea4076e0aedc1531664c593e09
+``views/eco2/sdc/btb_func.sdc``       65611a9a3bbb3a06f7b4f2201721882a
+``views/eco2/sdc/btb_shift.sdc``      8ace6b11c62b0b8865dcdd42882eee1c
+``views/eco2/sdc/btb_common.sdc``     8b038eed7b588b99aedb88a15d3041ed
+``views/eco2/sdc/btb_scan.sdc``       518d3593f1a87bbc03440c3da23a6acb
+``final/btb.def`` (build)             4020f3826414846221db36bb1dddec20
+``gds/btb.gds`` (build)               2e5341097ee9fe32d0eaaceb2501be09
+``netlist/btb.v`` (build)             4a4191d6c818439d11ee87df751ca3c5
+``netlist/btb.pg.v`` (build)          e65794618cc93cf095e960291988649a
+``spef/btb.spef`` (build)             80ce1a4436bde98d7bda46cf2c4a7062
+===================================== ==================================
+
+GDS layers
+~~~~~~~~~~
+
+``make eco2-changes`` compares the 1.2 and 1.3 GDS files layer by layer, by
+the XOR of each merged layer. The geometry differs in the layers of the new
+cell and its wiring: GCut, Active, LIG, LISD, V0 and SDT (the cell and the
+fillers placed around it), M1 to M7 and V1 to V6. Well, fin, gate, select and
+boundary layers have other shape counts from the fillers but the same
+geometry, and V7, M8, M9 and the threshold-voltage layers (LVT, SLVT) are the
+same. A mask set for 1.3 therefore needs new base and middle-of-line masks
+for these layers, since the block has no spare cells.
+
+What was run
+~~~~~~~~~~~~
+
+On the layout of commit 29932d3, in the working tree:
+
+- ``signoff run signoff/btb_eco2.toml --record``: SIGNOFF PASS, 31 checks
+  passed (antenna, levels and record not applicable), rows recorded at commit
+  4186761. Its frozen check held the layout to the 1.2 final DEF, its goals
+  the ECO's bounds, and its faults check caught both planted events. The
+  committed configuration takes the design description through a variable
+  whose default is the file that the run read.
+- ``make eco2-timing-900`` (``signoff run signoff/btb_eco1.toml --only timing
+  -D layout=build/eco2``): every timing check of release 1.1's 900 MHz
+  constraints passed, setup +167.7 ps at SS and hold +12.9 ps at FF.
+- ``make eco2-bench-900`` (sign-off's bench and gatesim with the design
+  description at 1.111 ns): bench 16 of 16 and gatesim
+  24 of 24.
+- ``make eco2-clear-bench``: the three clear-stall runs pass at 1.111 ns and
+  1.0 ns in the white-box and port builds; with
+  ``CLEAR_BENCH_DESIGN=grade/design.json`` the ``clear_stall`` runs fail on
+  release 1.2's RTL at both periods.
+- ``make eco2-scan-shift``, ``eco2-clock-report``, ``eco2-vt-share``,
+  ``eco2-check-floorplan-final``, ``eco2-check-eco``, ``eco2-handoff-checks``,
+  ``eco2-xprop`` and ``eco2-bench-configs``: all pass.
+
+What was not run beyond the limits listed for the earlier releases: power at
+900 MHz (the 900 MHz run times the layout only), the ``ring`` run with a ring
+clock of 10.05 ns (it fails in the port build on a simulation race whose cause
+was not found; testbench document, Release 1.3), and a gate-level run with
+delays.
+
+
+Landing test
+~~~~~~~~~~~~
+
+``.ci/run`` runs every level's lock, design and bench checks and its early
+sign-off, release 1.0's flow through global placement with its checks, and
+the benches; the first three steps in order and the rest side by side. A
+sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. From a clean clone of
+commit 6bd01cc with an empty ``HOME`` (15 cores, beside the recorded sign-off
+run of 1.3), 18 steps passed in 14 minutes 44 seconds:
+
+====================================================================== ======
+Step                                                                        s
+====================================================================== ======
+tools present                                                               1
+release 1.1 patch through synthesis                                         8
+release 1.3 patch through synthesis                                         7
+release 1.0 sign-off on sources                                           653
+release 1.0 flow through global placement                                  48
+release 1.0 scan stitching and detailed placement                          10
+release 1.0 equivalence of the placed netlist                              20
+release 1.0 early sign-off on the placed layout                           142
+release 1.0 floorplan and scan targets                                      2
+release 1.0 four-state run after reset                                      2
+release 1.1 sign-off on sources                                           609
+release 1.1 early sign-off on the synthesized netlist                     118
+release 1.2 sign-off on sources                                           616
+release 1.2 early sign-off on the synthesized netlist                     114
+release 1.3 sign-off on sources                                           603
+release 1.3 early sign-off on the synthesized netlist                     116
+release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                       560
+bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1               870
+====================================================================== ======
+
+
+Figures of releases 1.0 to 1.2
+------------------------------
+
+These figures stood in the README until release 1.3. Figures that involve the
+memories rest on their typical-only views and are estimates.
+
+.. list-table:: Figures of releases 1.0 to 1.2
+   :header-rows: 1
+   :widths: 18 14 18 16 18 16
+
+   * - Target (specification)
+     - Limit
+     - 1.0 (layout 8bbfda9)
+     - 1.1 (ECO layout, 9511dc2)
+     - 1.2 (1.0 GHz grade, 189d471)
+     - Source
+   * - Core clock, slow corner SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty
+     - 1.111 ns (1.0, 1.1); 1.000 ns (1.2)
+     - setup slack +112.2 ps
+     - +112.2 ps
+     - +56.6 ps at 1.000 ns; +167.7 ps with the 1.1 constraints
+     - sign-off ``slack``
+   * - Hold, fast corner FF, 10 ps hold uncertainty
+     - 0 ns
+     - hold slack +12.9 ps (both modes)
+     - +12.9 ps (both modes)
+     - +12.9 ps (both modes)
+     - sign-off ``slack``
+   * - Modes
+     - func and shift
+     - both timed at SS, TT and FF, all pass
+     - the same
+     - the same
+     - sign-off ``slack``
+   * - Insertion delay of ``clk``
+     - 350 ps
+     - 310.3 ps (SS), 243.8 ps (TT), 209.9 ps (FF)
+     - 310.7, 244.1, 210.2 ps
+     - 310.7, 244.1, 210.2 ps (1.1's tree)
+     - ``make clock-report``, ``eco1-`` and ``1ghz-clock-report``
+   * - Clock skew of ``clk``, held words included
+     - 80 ps
+     - 66.3 ps (SS), 50.3 ps (TT), 43.9 ps (FF); sign-off 64.6 ps (SS)
+     - 65.7, 50.4, 44.2 ps; sign-off 64.2 ps
+     - 65.7, 50.4, 44.2 ps; sign-off 64.1 ps
+     - own clock report, sign-off ``clocks``
+   * - Port registers from the mean clock arrival
+     - 45 ps (plan), 55 ps (sign-off)
+     - 25.3 ps (own script, SS), 25.7 ps (sign-off)
+     - 24.4 ps, sign-off 25.9 ps
+     - 24.5 ps, sign-off 25.9 ps
+     - own clock report, sign-off ``clocks``
+   * - Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns
+     - as stated
+     - met, ports timed from the mean arrival
+     - met
+     - met, the same picoseconds at 1.000 ns
+     - sign-off ``sdc``, ``slack``
+   * - Crossings and resets bounded
+     - one core period
+     - 1.111 ns
+     - 1.111 ns
+     - 1.0 ns, on the crossing registers' pins
+     - sign-off ``exceptions``
+   * - SLVT share of cells
+     - 32%
+     - 1.44% (606 of 42,097)
+     - 1.44% (606 of 42,128)
+     - 1.63% (685 of 42,128)
+     - ``make vt-share``, ``1ghz-vt-share``
+   * - Outline
+     - 1.5:1 at 54%, die 55,931.2 um2
+     - core 283.392 x 190.080 um (1.491:1), die 287.712 x 194.400 um = 55,931.2 um2
+     - unchanged (sign-off ``frozen``)
+     - unchanged (sign-off ``frozen``, ``goals``)
+     - ``make check-floorplan``, sign-off ``goals``
+   * - Signal layers
+     - M1 to M7, M8 and M9 power
+     - met
+     - met
+     - met
+     - sign-off ``routing``, ``make check-floorplan-final``
+   * - Static IR drop per rail
+     - 3%
+     - 0.57% (4.0 mV), fed at the block's M9 supply pins
+     - 0.57% (4.0 mV), the same feed
+     - 0.64% (4.46 mV) at 1.0 GHz, the same feed
+     - sign-off ``ir``
+   * - Power
+     - none
+     - 70.9 mW with every 256x128 macro charged 4 mW; about 18 mW on the workload (see below)
+     - 70.9 mW, the same basis
+     - 78.7 mW with every 256x128 macro charged 4.44 mW (the same energy per read at 1.0 GHz); about 19.3 mW on the workload
+     - sign-off ``power``, integration guide
+   * - Pins: fetch and prediction north, updates east, ring west, clock at the south-west corner
+     - as stated
+     - met
+     - unchanged (sign-off ``frozen``)
+     - unchanged (sign-off ``frozen``)
+     - ``make check-floorplan``
+   * - Lookup latency
+     - 5 cycles
+     - 5
+     - 5
+     - 5, bench at 1.000 ns
+     - testbench, ``FIGURE lookup_latency_cycles``
+   * - Capacity
+     - 16,384 entries
+     - 16,384
+     - 16,384
+     - 16,384
+     - testbench, ``FIGURE capacity_entries``
+   * - Throughput
+     - 1 lookup a cycle
+     - 1,000 lookups per 1,000 cycles
+     - 1,000
+     - 1,000
+     - testbench, ``FIGURE lookups_per_kcycle``
+   * - Cells
+     - about 48,000 placed (statement of work)
+     - 34,482 synthesized, 42,097 in the final layout (taps and fill aside), 2,989 of them hold cells
+     - 34,511 synthesized (patched copy), 42,128 in the final layout, 31 added by the ECO
+     - 42,128, 144 of them changed in place by the timing ECO
+     - synthesis, ``make final-report``, sign-off ``frozen``
+   * - ECO goals (1.1, 1.2)
+     - 1.1: cells added 26 to 34, removed 0, nets rerouted at most 70; 1.2: added, removed and moved 0, resized 130 to 160, nets rerouted at most 60
+     - 
+     - 31, 0, 59; no 1.0 cell resized or moved
+     - 0, 0, 0, 144, 37; ports, pins, outline, placement, clock tree and logic kept
+     - sign-off ``frozen``, ``goals``
+   * - Scan
+     - full scan, 16 chains
+     - 8,631 flip-flops on 15 core chains of 568 or 569 and one ring chain of 101, shift simulated
+     - 8,635: chain 1 of 572, ring chain of 102, shift simulated
+     - 1.1's chains, shift simulated
+     - ``make scan-shift``, ``eco1-`` and ``1ghz-scan-shift``
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - pass; the DRC deck ran on a sample of 116 of the die's 580 windows
+     - pass, on the same sample
+     - pass, on the same sample
+     - sign-off ``drc``, ``lvs``
+   * - Bench
+     - every run passes
+     - 12 of 12
+     - 12 of 12
+     - 11 of 12 at 1.000 ns: ``saturate`` fails (open)
+     - sign-off ``bench``, ``gatesim``
+   * - Mutants, coverage
+     - sign-off bars
+     - 28 of 30 and 20 of 20 caught; 100% of lines and branches
+     - 28 of 30 and 20 of 20 on the patched copy; 100%
+     - not measured at 1.000 ns (open); 1.1's figures are for the same RTL
+     - sign-off ``mutants``, ``coverage``
+
+The sign-off power figure charges every ``fakeram_256x128`` its full 4 mW
+budget, as if it were read in every cycle, so 66.6 mW of the 70.9 mW is the
+macros. The setting is kept so that the IR check sees the largest current. On
+the testbench's workload (a lookup in every cycle, an update in one cycle of
+eight), with the two macros of a bank read per lookup and the others idle at
+0.2 mW, the block draws about 18 mW. The derivation is in the integration guide,
+section Power.
+
+Status at release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (speed grade), on the layout of commit 189d471; not signed off:
+
+- The grade's constraints (``constraints/1ghz``, by clock and interface as 1.0's)
+  clock ``clk`` at 1.000 ns, keep the port budgets in picoseconds and bound the
+  resets and ring crossings to 1.0 ns, naming the crossing registers' pins; no
+  1.0 or 1.1 stamp, hand-off rule or view reads them.
+- Before any edit, release 1.1's layout timed at 1.0 GHz met every class with
+  +1.2 ps of setup at SS, six endpoints within 25 ps and twelve within 50 ps
+  (runs/1ghz_paths_before.rst). The timing ECO
+  changed 144 cells in place to faster flavours (121 swaps, 23 same-width
+  sizes), added, moved and removed none, and routed 53 nets again: setup +56.6
+  ps at SS, hold +12.9 ps at FF in both modes, no endpoint within 50 ps, SLVT
+  1.63%, leakage up about 1 uW (runs/12_speed_grade.rst).
+  The margin stops at the path from ``upd_valid`` into the queue's input clock
+  gate: its five cells are SLVT and the gate, a clock-tree cell, is clocked 92
+  ps before the registers' mean.
+- ``signoff run signoff/btb_1ghz.toml --record``: SIGNOFF OPEN, 27 checks passed,
+  with frozen (ports, pins, pin order, outline, placement, clock tree and logic
+  against the 1.1 final DEF, 0 changes each), the ECO's goals, rebuilt views and
+  the fault ``grade_slvt_swap``. Open: the items below.
+- The 1.2 layout also passes every timing check with release 1.1's 900 MHz
+  constraints (setup +167.7 ps), so its GDS serves both parts.
+- Own checks on the grade's layout pass: scan shift, four-state run, clock
+  report, SLVT share, floorplan and scan targets, ECO report, hand-off views
+  (committed in ``views/1ghz/``).
+- From a clean clone of commit 97bcf91, ``make signoff`` rebuilt the three final
+  DEFs to their manifests' md5 sums, gave SIGNOFF PASS for 1.0 (31 passed) and
+  1.1 (32 passed) and SIGNOFF OPEN for 1.2 (28 passed, the four open items), and
+  all 23 own checks passed on the three layouts, the 1.1 hand-off SPEF check
+  that had failed at release 1.1 included, in 140 minutes. The ``--release`` run
+  of 1.2 failed on the same four items only, as a release run must while they
+  are open (doc/release.rst, section Release 1.2).
+- The landing test runs the three levels side by side: 14 steps passed in 11
+  minutes on a clean clone of commit 97bcf91 with an empty HOME.
+
+Closed in release 1.1, on the ECO layout of commit 9511dc2:
+
+- ``signoff run signoff/btb_eco1.toml --record`` gives SIGNOFF PASS (31 checks
+  passed; antenna, levels and record not applicable), with ``[frozen]`` keeping
+  ports, pins, pin order, outline, placement and clock tree against the 1.0 final
+  DEF (the four new registers excepted as clock sinks), and the ECO's goals met: 31
+  cells added, none removed, resized or moved, 59 nets rerouted. Setup and hold in
+  both modes equal 1.0's to within 0.7 ps (runs/11_eco1_disable.rst).
+- The change was reviewed before its RTL patch; the six findings, their fixes and
+  tests are ECO-1 to ECO-6 in the design review. The specification gives the cycle
+  from which a write applies to predictions and to branches, with the freedom seen
+  at the ports.
+- The bench covers each bit alone and both, the cycles around the write edge
+  (exactly in the white-box build), resets and clears while a bit is set,
+  read-back, reserved bits, and dropped branches counted nowhere; it passes on the
+  patched copy at ``REGION_ENTRIES`` 48, 64 and 80, with coverage at 100% and the same
+  two survivors as 1.0. The fault ``eco1_prediction_tied`` is caught.
+- Own checks on the ECO layout pass: scan shift (chain 1 of 572, ring chain of
+  102), four-state run of the patched copy, clock report, SLVT share, floorplan and
+  scan targets, ECO report, and the 1.1 views, committed in ``views/eco1/``.
+- From clean clones of commit 5ca41fe, ``signoff run signoff/btb_eco1.toml
+  --release`` gave SIGNOFF PASS (32 passed, record 19 of 19), both final DEFs were
+  rebuilt to their manifests' md5 sums, and the landing test passed 10 of 10 in 30
+  minutes on a shared machine (commit 22a2398).
+
+Closed in release 1.0, on the layout of commit 8bbfda9:
+
+- ``signoff run signoff/btb.toml --record`` gives SIGNOFF PASS (30 checks passed;
+  frozen, antenna, levels and record not applicable), with the die-area goal met
+  and the committed hand-off views equal to a rebuild (``rebuilt``). From a clean
+  clone, ``make signoff`` passed with every own check, and ``--release`` passed with all
+  nine faults caught and the figures within 2% of the record.
+- Hold is fixed at its cause (runs/08_hold_at_cause.rst):
+  scan chains ordered by clock arrival after the tree, memory pairs fed at a target
+  lead, the held words' clocks delayed within the skew limit, and hold repaired to
+  its final 12 ps margin only on the extracted routes. Hold cells fell from 7,756 to
+  2,989 and the block from 46,818 to 42,097 cells, with setup at +112.2 ps and hold
+  at +12.9 ps.
+- A post-route ECO stage (``flow/eco.tcl``) repairs setup and hold at SS and FF on the
+  extracted routes, legalizes only new cells, reroutes the touched nets, takes a list
+  of changes and writes a before-and-after report that ``make check-eco`` judges.
+- The worst paths of each class and the congestion reading are in
+  runs/09_worst_paths.rst. A 2 um halo on the memories'
+  pin sides cut the global route's edges over reserve from 78 to 32.
+- The project's own checks pass: the scan shift through all 16 chains, the
+  four-state run, the clock measurement (counting the same 170 port registers as
+  sign-off), the SLVT share, the floorplan and scan targets, the ECO report, the
+  hand-off views (abstract, timing views, SPEF equal to sign-off's extraction,
+  netlist proved against the RTL) and the bench at ``REGION_ENTRIES`` 48, 64 and 80.
+  Each has a bad input in ``tests/cases/`` that sign-off's faults check plants.
+- The testbench checks counter saturation, the versions that a prediction may see
+  under contention, and, in its white-box runs, every macro enable in every cycle
+  and the state after each reset.
+
+Open and known weaknesses (all releases unless stated):
+
+- Release 1.2 is not signed off. The locked bench's ``saturate`` run fails at
+  1.000 ns (``LOOKUP_STALLS`` 7, 6 stall cycles seen), on RTL and on both netlists,
+  so coverage and mutants can't be measured at that period; the four items stand
+  in ``signoff/pending``. The cause is in the counter of every release, not in
+  timing: the RTL counts a stall pulse issued in the cycle in which a
+  ring-requested clear starts, where the ports show the clear and no stall. At
+  1.000 ns the ring clock keeps one phase and the run meets that cycle every
+  time; at 1.111 ns it does not. Gating the stall event with the clear passed
+  every run in a scratch copy, but is a functional change, which the grade may
+  not make; it needs a functional ECO (run record of the speed grade).
+- Release 1.2's margin at SS (+56.6 ps) is bound by the ``upd_valid`` path into
+  the queue's input clock gate; more needs an RTL change (a register ahead of
+  the gate's enable) or a wider update budget.
+- At 1.000 ns the bench simulates the ring crossings at one phase only.
+- The ECO's edits were written by hand from the RTL patch. Their proof is the
+  equivalence of the final netlist with the patched RTL and the bench on that
+  netlist; no tool derived them.
+- The stage's repair holds every 1.0 net and cell. Left free, it added about a
+  thousand hold buffers on 1.0 scan paths that met hold at sign-off, because it
+  times on the global route's estimate (ECO 1 run record).
+
+- The locked limits give a planned size of 96,000 cells, where the statement of work
+  estimates 48,000. The figure only bounds the synthesized netlist (1.5 times), so no
+  pending row can stand for it. The plan now gives the measured 42,100.
+- Two mutants survive sign-off (a queue entry's clock-gate reset term, and one
+  macro's chip enable stuck at 1). No port shows either in any cycle; the four-state
+  run and the white-box bench catch them (doc/testbench.rst).
+- The memories have typical-only timing and power views, so every figure that
+  involves them is an estimate. The IR drop is fed at the block's own M9 supply pins,
+  so the top's grid adds its drop to the 0.57% measured here.
+- Sign-off's DRC deck runs on a sample of 116 of the 580 windows of the die; the
+  rest was checked only by the router's own rules. The top's DRC must cover the block.
+- The north banks' memories lead the registers by 32 to 34 ps at SS, short of the
+  planned 70 ps, so 830 hold cells remain on their write data; 1,881 more sit on scan
+  hops that the 12 ps margin catches.
+- 32 gcell edges stay one track over the global router's reserve beside the south
+  memories' pin columns; detailed routing closes with no marker.
+- The hand-off abstract obstructs M1 to M7 over the whole block, edge pins included,
+  and the timing views carry no OCV derate in their delay arcs (integration guide,
+  Limits of the views).
+- The prediction check leaves free only the cycle in which an update becomes
+  visible within the specification's bounds. All six status counters are saturated
+  only by ``make bench-configs``; sign-off's own run saturates one.
+
+Landing test at release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The landing test runs these steps, the first two in order and the rest side by
+side. The times below are from a clean clone with an empty HOME (15 cores,
+shared with other runs; commit e6351c9's ``.ci/run`` on the sources of commit
+189d471), 14 min 53 s in all; on commit 97bcf91 the same steps took 11 min 6 s. A step that fails is judged and named at the end; a sign-off run
+passes with SIGNOFF PASS, OPEN or PARTIAL.
+
+
+.. list-table:: Landing test steps at release 1.2
+   :header-rows: 1
+   :widths: 10 70 10
+
+   * - Level
+     - Step
+     - Time (s)
+   * - all
+     - Tools present
+     - 1
+   * - 1.1
+     - Patch through synthesis (``make eco1-synth``)
+     - 7
+   * - 1.0
+     - Sign-off on sources (lock, design, bench, coverage, mutants)
+     - 670
+   * - 1.0
+     - Flow through global placement, with its checks (``make ci-place``)
+     - 32
+   * - 1.0
+     - Scan stitching and detailed placement (``make place``)
+     - 8
+   * - 1.0
+     - Equivalence of the placed netlist (``make equivalence-placed``)
+     - 13
+   * - 1.0
+     - Early sign-off on the placed layout
+     - 122
+   * - 1.0
+     - Floorplan and scan targets (``make check-floorplan``)
+     - 3
+   * - 1.0
+     - Four-state run after reset (``make xprop``)
+     - 1
+   * - 1.1
+     - Sign-off on sources (lock, design, bench)
+     - 647
+   * - 1.1
+     - Early sign-off on the synthesized netlist
+     - 69
+   * - 1.2
+     - Sign-off on sources (lock, design, bench at 1.000 ns)
+     - 642
+   * - 1.2
+     - Early sign-off on the synthesized netlist
+     - 68
+   * - 1.0, 1.1
+     - Bench at ``REGION_ENTRIES`` 48, 64 and 80 (``make bench-configs``)
+     - 885
+
+``make signoff`` runs outside CI. From a clean clone of commit 97bcf91 it took 140
+minutes: the three layouts and their views in 9, the sign-off of 1.0 in 28, of
+1.1 in 45 and of 1.2 in 30 (one after the other, on a shared machine), then the
+own checks of every level in 31, most of it the bench at three sizes.

@@ -1,12 +1,6 @@
-# btb_clear_tb, included from eco2/eco2.mk
-#
-# make eco2-clear-bench: release 1.3's new runs of the clear bench at 1.111 ns
-# and 1.0 ns, on the RTL of CLEAR_BENCH_DESIGN, in the white-box build and in
-# the plain one that sign-off builds. CLEAR_BENCH_DESIGN=grade/design.json
-# runs them on release 1.2's RTL, where they fail.
-# make eco2-clear-bench-fault: the same runs at 1.0 ns, plain build, on
-# build/eco2/src as it stands, so that a fault planted there is not patched away.
+# clear-stall bench of release 1.3, included from eco2/eco2.mk
 
+# CLEAR_BENCH_DESIGN=grade/design.json runs the new runs on release 1.2's RTL, where they fail
 CLEAR_BENCH_DESIGN ?= $(eco2_design)
 clear_bench_work = build/eco2-bench-$(notdir $(patsubst %/,%,$(dir $(CLEAR_BENCH_DESIGN))))
 clear_bench_periods := 1.111 1.0
@@ -15,6 +9,7 @@ clear_bench_runs := "+test=clear_stall +ring_ns=10.0" "+test=clear_stall +ring_n
 
 .PHONY: eco2-clear-bench eco2-clear-bench-fault
 
+# the new runs at 1.111 ns and 1.0 ns, in the white-box build and in the plain one that sign-off builds
 eco2-clear-bench: eco2-src
 	@start=$$SECONDS; \
 	for mode in whitebox plain; do \
@@ -32,6 +27,7 @@ eco2-clear-bench: eco2-src
 	echo "eco2-clear-bench: $(CLEAR_BENCH_DESIGN), $$((SECONDS - start)) s, $$([ $$failed -eq 0 ] && echo passed || echo FAILED)"; \
 	[ $$failed -eq 0 ]
 
+# the new runs at 1.0 ns on build/eco2/src as it stands, so that a planted fault is not patched away
 eco2-clear-bench-fault:
 	bash eco2/clear_bench.sh build build/eco2-bench-fault $(eco2_design) plain $(clear_bench_jobs)
 	bash eco2/clear_bench.sh run build/eco2-bench-fault $(clear_bench_jobs) 1.0 -- $(clear_bench_runs)

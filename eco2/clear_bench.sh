@@ -1,8 +1,11 @@
 #!/bin/bash
-#   eco2/clear_bench.sh build OUT DESIGN_JSON whitebox|plain [JOBS]
-#   eco2/clear_bench.sh run OUT JOBS "PERIODS" -- "+run" ...
 set -uo pipefail
 cd "$(dirname "$0")/.."
+if [ $# -lt 4 ]; then
+    echo "usage: $0 build OUT DESIGN_JSON whitebox|plain [JOBS]" >&2
+    echo "       $0 run OUT JOBS \"PERIODS\" -- \"+run\" ..." >&2
+    exit 1
+fi
 step=$1
 out=$2
 

@@ -45,7 +45,8 @@ eco2-start: 1ghz-eco
 	@mkdir -p $(eco2_dir)/route
 	@cmp -s $(grade_dir)/eco/$(top).odb $(eco2_dir)/route/$(top).odb || cp $(grade_dir)/eco/$(top).odb $(eco2_dir)/route/$(top).odb
 
-eco2: eco2-synth eco2-start
+# release 1.2's final DEF is the frozen start of release 1.3's sign-off
+eco2: eco2-synth eco2-start 1ghz
 	$(eco2_make) final
 
 eco2-handoff: eco2

@@ -3,7 +3,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels=(btb btb_eco1 btb_1ghz btb_eco2)
-jobs=${SIGNOFF_JOBS:-4}
+jobs=${SIGNOFF_JOBS:-7}
+
+# A whole sign-off run of this block holds up to 9 GB in its own process, so
+# two run at a time: four side by side, with a fifth run on the machine, ran
+# 47 GB out of memory and the kernel stopped one.
+parallel=${SIGNOFF_PARALLEL:-2}
 mkdir -p build/signoff
 
 # Release 1.2 stays open on its listed erratum, so its run is expected to end
@@ -14,6 +19,9 @@ declare -A expected_rows=([btb_1ghz]=4)
 # sign-off runs side by side; SIGNOFF_RUNS=0 judges the logs of the last runs again
 for level in "${levels[@]}"; do
     [ "${SIGNOFF_RUNS:-1}" = 0 ] && break
+    while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+        wait -n
+    done
     (
         start=$SECONDS
         signoff run "signoff/$level.toml" --out "build/signoff/$level" -j "$jobs" > "build/signoff/$level.log" 2>&1

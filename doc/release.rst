@@ -357,6 +357,56 @@ was not found; testbench document, Release 1.3), and a gate-level run with
 delays.
 
 
+Release runs of 1.3
+~~~~~~~~~~~~~~~~~~~
+
+From clean clones of commit 2f9ead6, each with an empty ``build/``. Later
+commits change documents and script comments, make ``make eco2`` also build
+1.2's final DEF, and make ``make signoff`` run two sign-off runs at a time.
+
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make signoff``                                        The four final DEFs rebuilt to their manifests'
+                                                        md5 sums (below). SIGNOFF PASS for ``btb`` (31
+                                                        passed), ``btb_eco1`` (32 passed) and
+                                                        ``btb_eco2`` (32 passed, record 19 of 19).
+                                                        The ``btb_1ghz`` run was stopped by the kernel
+                                                        out of memory (see below). Own checks: 33 of
+                                                        34 passed, all of 1.3's among them; the 1.2
+                                                        hand-off SPEF check failed for want of that
+                                                        run's report. 184 minutes in all
+``--release`` run of ``signoff/btb_eco2.toml``          SIGNOFF PASS: 32 passed (antenna and levels
+                                                        not applicable), faults 2 of 2, record 19 of
+                                                        19; 77 minutes with ``make 1ghz
+                                                        eco2-handoff``
+``.ci/run`` with an empty ``HOME``                      18 passed, 0 failed, in 14 minutes 44 seconds
+                                                        (commit 6bd01cc, beside the recorded run)
+======================================================= ==============================================
+
+The clone of ``make signoff`` rebuilt 2c6008c702cebe428e164222960c28b5 (1.0),
+f5f7b6713c0f402e35849b7db06af0c5 (1.1), 4df42c1f4767175587297026ec337c7f (1.2)
+and 4020f3826414846221db36bb1dddec20 (1.3), and the second clone the same 1.3
+DEF.
+
+``make signoff`` then ran the four sign-off runs side by side, with the
+``--release`` run of the second clone on the machine. Each run's own process
+holds up to 9 GB, the 47 GB ran out, and the kernel stopped the ``btb_1ghz``
+run three minutes in, so the summary counted it as failed. It was run again
+alone in the same clone, and the kernel stopped it again after 75 minutes,
+when a landing test had been started beside it. Up to then every check that
+it had reached passed but the four open items (bench, coverage, mutants and
+gatesim on the ``saturate`` run), which were OPEN; drc, goals, faults and record
+had not been reached. A third run alone, started at the end of ``make
+signoff``, had again passed every check that it reached but the four open
+items when this section was written. Commit 9937857 makes ``make signoff`` run two
+sign-off runs at a time; it has not been run from a clean clone since.
+
+The first ``--release`` attempt, after ``make eco2-handoff`` alone, stopped on
+the frozen check's start, release 1.2's final DEF, which that target did not
+build; commit 72bdd33 makes ``make eco2`` build it, and the run above followed
+``make 1ghz eco2-handoff``.
+
 Landing test
 ~~~~~~~~~~~~
 

@@ -23,3 +23,10 @@ XPROP_RUN := sh tools/xprop.sh
 
 # layout pictures
 LAYOUT_VIEW_RUN := openroad -exit
+
+# the bench in the project's simulator, and whether a simulator sees every clock
+# edge: the project's simulator and the one that sign-off runs the bench in
+BENCH_SIM_RUN := bash tools/bench_sim.sh
+SIM_EDGES_RUN := bash tools/sim_edges.sh
+SIM_EDGES_PROJECT := poppy
+SIM_EDGES_SIGNOFF := verilator

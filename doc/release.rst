@@ -352,9 +352,17 @@ On the layout of commit 29932d3, in the working tree:
 
 What was not run beyond the limits listed for the earlier releases: power at
 900 MHz (the 900 MHz run times the layout only), the ``ring`` run with a ring
-clock of 10.05 ns (it fails in the port build on a simulation race whose cause
-was not found; testbench document, Release 1.3), and a gate-level run with
-delays.
+clock of 10.05 ns in sign-off (it fails in Verilator, sign-off's simulator, and
+passes in the project's), and a gate-level run with delays.
+
+After the release commit, the cause of that failure was found in Verilator
+5.046: where a process woken by a delay then waits on ``clk``, no process that
+waits on ``clk`` sees that edge (testbench document, The bench in two
+simulators). Sign-off's runs of ``reclaim`` and ``reset_transfer`` at 1.111 ns,
+and of 1.3's 10.05 ns runs at 1.0 ns, pass with 1 to 12 edges of ``clk``
+missing. ``make bench-sim`` runs every bench run of 1.0, 1.1 and 1.3, and the
+``ring`` run at 10.05 ns, in the project's simulator, which misses none: 112 of
+112 pass (commit of the run record Simulator edges). No verdict changes.
 
 
 Release runs of 1.3

@@ -2,7 +2,7 @@ Jararaca-BTB testbench
 ======================
 
 The testbench ``tb/btb_tb.sv`` drives the block's ports against the reference
-model ``model/btb_model.sv``. It is run three ways:
+model ``model/btb_model.sv``. It is run four ways:
 
 ============================ ================================================ ==========================================
 Command                      What runs                                        Design
@@ -14,6 +14,9 @@ Command                      What runs                                        De
                              ``tools/bench.sh``)
 ``make xprop``               ``tb/btb_xprop_tb.sv`` in four states from an    RTL at 80
                              unknown start
+``make bench-sim``           the twelve runs of 1.0's and 1.1's benches and   RTL of 1.0, 1.1 and 1.3 at 80
+                             1.3's bench with its new runs, white-box and
+                             plain, in the project's simulator
 ============================ ================================================ ==========================================
 
 Sign-off forbids a bench that reaches inside the design, and runs its bench on
@@ -276,12 +279,45 @@ none              ``stall_request & ~(clear_request |   All three runs pass
 The first error line of each failing run is of the form ``LOOKUP_STALLS 30, 29
 stall cycles seen, after a clear of the request case``.
 
-The ``ring`` run with ``+ring_ns=10.05`` is not among the new runs. At 1.0 ns
-it passes in the white-box build and fails in the port build, where
-``UPDATES_APPLIED`` ends one short of the branches that the queue took. In
-one traced run the counter's clock gate did not open at a falling edge of
-``clk`` at which a bench process woke, 0.1 ns after a ring edge, and the run's
-stimulus changes when unrelated processes are added to the bench. At 10.05 ns
-such coincidences recur every 20 ring cycles, and at 10 ns there are none.
-The cause was not found, so this stays an open weakness of the bench at a
-drifting ring clock.
+The ``ring`` run with ``+ring_ns=10.05`` is not among sign-off's runs. At
+1.0 ns it fails in Verilator's port build, where ``UPDATES_APPLIED`` ends one
+short of the branches that the queue took, and it passes in the project's
+simulator in both builds at both periods (``make bench-sim``). The cause lies in
+Verilator 5.046, not in the design or the bench's checks: in a time step in
+which a process woken by a delay goes on to wait on ``clk``, every process that
+waits on ``clk`` misses that edge (section The bench in two simulators). The
+bench's ring helpers wait 0.1 ns after a falling ring edge and then for a
+falling edge of ``clk``; at 10.05 ns that wake falls on an edge of ``clk`` every
+ten ring cycles. In a copy of the run traced once (the trace is not kept), the latch of the applied-counter's clock gate
+missed the falling edge of ``clk`` at 43,540.0 ns, with its enable at 1, so that
+counter's clock stayed shut for one count.
+
+
+The bench in two simulators
+---------------------------
+
+Sign-off runs the bench in Verilator (5.046 on this machine), and the project's
+own runs use its own simulator. In a time step in which a process woken by a
+delay goes on to wait on ``clk``, Verilator 5.046 runs none of the processes
+that wait on ``clk`` for that edge; the ICG model's latch is one of them. The
+bench's ring helpers (``ring_tick``, ``ring_clocks``) wait 0.1 ns after a
+falling ring edge and then often on ``clk``, so the wake meets a core edge
+every ten ring cycles with a 10.05 ns ring clock at 1.0 ns, and every 139 ring
+cycles at 1.111 ns with 10 ns. At 1.111 ns both simulators round the half
+period of 0.5555 ns to 556 ps, so those runs run at 1.112 ns.
+
+``make sim-edges-signoff`` shows the fault in a small test and fails; ``make
+sim-edges`` runs the same test in the project's simulator, which sees every
+edge. ``make bench-edges`` counts the edges made and seen in each run of a copy
+of 1.3's bench. In Verilator, ``reclaim`` and ``reset_transfer`` at 1.111 ns
+miss three edges and one, and the 10.05 ns runs at 1.0 ns miss three
+(``clear_stall``) and twelve (``clear``). All of these runs pass in both
+simulators except ``ring`` at 10.05 ns, which fails in Verilator alone. The
+project's simulator misses no edge in any run (run record Simulator edges).
+
+``make bench-sim`` is the stand-in: every run of the benches of 1.0 and 1.1 at
+1.111 ns and of 1.3's bench with its new runs and the ``ring`` run at 10.05 ns,
+at 1.111 ns and 1.0 ns, white-box and plain, in the project's simulator. All
+112 pass, and it fails ``saturate`` on release 1.2's RTL at 1.0 ns. The bench
+itself is unchanged, since its helpers are part of the released bench of all
+four releases.

@@ -49,11 +49,13 @@ sign-off's figures at 1.0 GHz; the first kept a needless hold cell.
 .. _ECO 2: 13_eco2_stall_counter.rst
 
 Other records: the clock measurement (`07_clock_measurement.rst`_), the worst
-paths and the congestion reading (`09_worst_paths.rst`_) and the hand-off view
-checks (`10_handoff_checks.rst`_). The 91daf63 row ran every layout check and
+paths and the congestion reading (`09_worst_paths.rst`_), the hand-off view
+checks (`10_handoff_checks.rst`_) and the clock edges that each simulator sees in
+the bench (`14_simulator_edges.rst`_), which ran no flow. The 91daf63 row ran every layout check and
 passed them, but its clock skew of 108.8 ps at SS, held words included, was over
 the specification's 80 ps; the 8bbfda9 layout bounds it.
 
 .. _07_clock_measurement.rst: 07_clock_measurement.rst
 .. _09_worst_paths.rst: 09_worst_paths.rst
 .. _10_handoff_checks.rst: 10_handoff_checks.rst
+.. _14_simulator_edges.rst: 14_simulator_edges.rst

@@ -73,6 +73,7 @@ stage is redone when the content of one of its inputs changes.
 | `make eco2-changes` | The change list and the GDS layers that differ from 1.2 |
 | `make eco2-clear-bench` | The clear-stall runs at 1.111 ns and 1.0 ns |
 | `make signoff` | Rebuilds the four levels, runs their sign-off side by side, then every own check |
+| `make bench-sim`, `make sim-edges` | Every bench run of 1.0, 1.1 and 1.3 in the project's simulator, and its clock-edge test (`make sim-edges-signoff`: the same test in Verilator, a listed miss) |
 | `bash .ci/run` | The landing test (steps and times in doc/release.rst) |
 
 ## Status
@@ -102,8 +103,15 @@ Open (details in doc/release.rst and the integration guide):
   replaces it.
 - The margin at 1.0 GHz (+56.7 ps) stops at the `upd_valid` path into the
   queue's input clock gate.
-- The bench's `ring` run at a 10.05 ns ring clock fails in the port build on an
-  unexplained simulation race, so it is not among the new runs.
+- Sign-off runs the bench in Verilator 5.046, which misses an edge of `clk`
+  where a process woken by a delay then waits on it (`make sim-edges-signoff`
+  fails; the project's simulator passes `make sim-edges`). The released runs
+  `reclaim` and `reset_transfer` at 1.111 ns and 1.3's 10.05 ns runs at 1.0 ns
+  pass there with 1 to 12 edges missing, and the `ring` run at 10.05 ns fails
+  there, so it is not among sign-off's runs. All of them pass in the project's
+  simulator with no edge missing: `make bench-sim`, the stand-in, runs every
+  bench run of 1.0, 1.1 and 1.3 there (112 of 112, run record Simulator edges).
+  No sign-off verdict changes.
 - Two surviving mutants; typical-only memory views; IR fed at the block pins;
   DRC on a sample of windows; the north banks' memory lead; 32 global-route
   edges over reserve; the abstract's obstruction; no OCV derate in the views;

@@ -351,7 +351,9 @@ On the layout of commit 29932d3, in the working tree:
   ``eco2-xprop`` and ``eco2-bench-configs``: all pass.
 
 What was not run beyond the limits listed for the earlier releases: power at
-900 MHz (the 900 MHz run times the layout only), the ``ring`` run with a ring
+900 MHz at the release commit (measured later with ``make eco2-power-900``,
+sign-off's power and ir checks of 1.1's configuration on the 1.3 layout:
+70.894 mW against 1.1's 70.893 mW, drop 0.573%), the ``ring`` run with a ring
 clock of 10.05 ns in sign-off (it fails in Verilator, sign-off's simulator, and
 passes in the project's), and a gate-level run with delays.
 

@@ -108,4 +108,13 @@ eco2-timing-900: eco2
 	  2>&1 | tee build/signoff-eco2-at-900.log
 	tail -1 build/signoff-eco2-at-900.log | grep -q '^SIGNOFF PARTIAL'
 
+# power and drop of the 1.3 layout at 900 MHz: sign-off's power and ir checks of
+# release 1.1's configuration (its 900 MHz constraints, workload period and
+# memory power) on the 1.3 layout, as eco2-timing-900 times it
+.PHONY: eco2-power-900
+eco2-power-900: eco2
+	signoff run signoff/btb_eco1.toml --only power,ir -D layout=$(eco2_dir) \
+	  --out build/signoff-eco2-power-900 -j 4 2>&1 | tee build/signoff-eco2-power-900.log
+	tail -1 build/signoff-eco2-power-900.log | grep -q '^SIGNOFF PARTIAL'
+
 -include eco2/bench.mk

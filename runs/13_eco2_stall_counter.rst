@@ -169,3 +169,15 @@ Power at 900 MHz was not measured, the ``ring`` run at a ring clock of 10.05 ns
 is left out of the new runs (it fails in the port build on a simulation race
 whose cause was not found), and the hand edit rests, as ECO 1's did, on the
 equivalence proof and the benches; no tool derived it.
+
+Added after the release commit:
+
+- Power at 900 MHz, ``make eco2-power-900``: sign-off's ``power`` and ``ir``
+  checks of release 1.1's configuration on the 1.3 layout, both passed:
+  70.894 mW (1.1: 70.893 mW), drop 0.573% (4.01 mV). The workload ran at
+  1.112 ns, as 1.1's did (the simulators round its half period to 556 ps). A
+  first attempt, with 1.3's configuration and a design description at
+  1.111 ns, stopped in sign-off: the workload's clock did not match the
+  functional mode's 1.0 ns.
+- The ``ring`` run's failure at 10.05 ns comes from Verilator 5.046 missing
+  clock edges, not from the design (run record Simulator edges).

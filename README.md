@@ -47,8 +47,8 @@ estimates.
 | SLVT share of cells | 32% | 1.63% (685 of 42,129) | | `make eco2-vt-share` |
 | Outline, pins, placement, clock tree | 1.5:1 at 54%, die 55,931.2 um2; pin sides as specified | release 1.2's, unchanged | | sign-off `frozen`, `make eco2-check-floorplan-final` |
 | Signal layers | M1 to M7, M8 and M9 power | met | | sign-off `routing` |
-| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | | sign-off `ir` |
-| Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | not measured | sign-off `power` |
+| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV) | sign-off `ir`; `make eco2-power-900` |
+| Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | 70.9 mW with each charged 4 mW (workload at 1.112 ns) | sign-off `power`; `make eco2-power-900` |
 | Lookup latency, capacity, throughput | 5 cycles, 16,384, 1 a cycle | 5, 16,384, 1,000 per 1,000 cycles | the same at 1.111 ns | testbench figures |
 | Bench: released runs, clear-stall runs | every run passes | 12 of 12 on RTL and both netlists; 3 of 3 | 12 of 12 on RTL and both netlists; 3 of 3 | sign-off `bench`, `gatesim`; `make eco2-bench-900`, `eco2-clear-bench` |
 | Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches | | sign-off `mutants`, `coverage` |

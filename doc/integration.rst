@@ -41,7 +41,10 @@ on 1.2's abstract takes 1.3's unchanged, and its timing and power figures are
 1.2's to within 0.6 ps of setup and 0.1 uW. Its views are in ``views/eco2/``:
 the 1.0 GHz part times it with ``views/eco2/sdc``, and the 900 MHz part with
 ``views/eco1/sdc``, with which the 1.3 layout passes every timing check
-(+167.7 ps of setup at SS, +12.9 ps of hold at FF). Its GDS differs from 1.2's
+(+167.7 ps of setup at SS, +12.9 ps of hold at FF). At 900 MHz, sign-off's
+power and drop checks of 1.1's configuration on the 1.3 layout give 70.894 mW
+and 0.573% (``make eco2-power-900``, commit a8ca735), 1.1's figures to within
+1 uW. Its GDS differs from 1.2's
 in the base and middle-of-line layers of the new cell (Active, GCut, LIG,
 LISD, V0, SDT), in M1 to M7 and V1 to V6, and in nothing above M7.
 

@@ -370,47 +370,75 @@ missing. ``make bench-sim`` runs every bench run of 1.0, 1.1 and 1.3, and the
 Release runs of 1.3
 ~~~~~~~~~~~~~~~~~~~
 
-From clean clones of commit 2f9ead6, each with an empty ``build/``. Later
-commits change documents and script comments, make ``make eco2`` also build
+The release commit is 57e378f. ``make signoff`` ran from a clean clone of it,
+with an empty ``build/``, two sign-off runs at a time (3 hours 24 minutes; its
+largest process held 9.6 GiB). Beside it ran only simulator builds and runs and,
+for 25 minutes, one sign-off run of the power and ir checks.
+The earlier runs below were from clean clones of commit 2f9ead6; the commits
+between change documents and script comments, make ``make eco2`` also build
 1.2's final DEF, and make ``make signoff`` run two sign-off runs at a time.
 
 ======================================================= ==============================================
 Run                                                     Result
 ======================================================= ==============================================
-``make signoff``                                        The four final DEFs rebuilt to their manifests'
+``make signoff`` at 57e378f                             The four final DEFs rebuilt to their manifests'
                                                         md5 sums (below). SIGNOFF PASS for ``btb`` (31
-                                                        passed), ``btb_eco1`` (32 passed) and
-                                                        ``btb_eco2`` (32 passed, record 19 of 19).
-                                                        The ``btb_1ghz`` run was stopped by the kernel
-                                                        out of memory (see below). Own checks: 33 of
-                                                        34 passed, all of 1.3's among them; the 1.2
-                                                        hand-off SPEF check failed for want of that
-                                                        run's report. 184 minutes in all
+                                                        passed, 34 min), ``btb_eco1`` (32 passed,
+                                                        52 min) and ``btb_eco2`` (32 passed, record 19
+                                                        of 19, 58 min); SIGNOFF OPEN for ``btb_1ghz``
+                                                        on exactly bench, coverage, mutants and
+                                                        gatesim, its four rows of ``signoff/pending``
+                                                        (28 passed, 36 min). Own checks: 34 of 34
+                                                        passed. Summary: 0 of 38 failed, 1.2 marked
+                                                        open and not signed off
+``make signoff`` at 2f9ead6                             The same DEFs and the same verdicts for 1.0,
+                                                        1.1 and 1.3, 33 of 34 own checks; the
+                                                        ``btb_1ghz`` run was stopped by the kernel out
+                                                        of memory (see below), and the 1.2 hand-off
+                                                        SPEF check failed for want of its report.
+                                                        184 minutes in all
 ``--release`` run of ``signoff/btb_eco2.toml``          SIGNOFF PASS: 32 passed (antenna and levels
-                                                        not applicable), faults 2 of 2, record 19 of
+at 2f9ead6                                              not applicable), faults 2 of 2, record 19 of
                                                         19; 77 minutes with ``make 1ghz
                                                         eco2-handoff``
 ``.ci/run`` with an empty ``HOME``                      18 passed, 0 failed, in 14 minutes 44 seconds
                                                         (commit 6bd01cc, beside the recorded run)
 ======================================================= ==============================================
 
-The clone of ``make signoff`` rebuilt 2c6008c702cebe428e164222960c28b5 (1.0),
+Both clones of ``make signoff`` rebuilt 2c6008c702cebe428e164222960c28b5 (1.0),
 f5f7b6713c0f402e35849b7db06af0c5 (1.1), 4df42c1f4767175587297026ec337c7f (1.2)
-and 4020f3826414846221db36bb1dddec20 (1.3), and the second clone the same 1.3
-DEF.
+and 4020f3826414846221db36bb1dddec20 (1.3), and the ``--release`` clone the
+same 1.3 DEF.
 
-``make signoff`` then ran the four sign-off runs side by side, with the
+The summary of the run at 57e378f, its last lines for the levels:
+
+.. code-block:: text
+
+   pass  sign-off btb: SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels (2064 s)
+   pass  sign-off btb_eco1: SIGNOFF PASS btb_eco1: 32 passed; not applicable: antenna, levels (3102 s)
+   open  sign-off btb_1ghz: not signed off, open on exactly its 4 rows of signoff/pending, as expected:
+         SIGNOFF OPEN btb_1ghz (not signed off): 28 passed; open: bench, coverage, mutants, gatesim;
+         not applicable: antenna, levels (2177 s)
+   pass  sign-off btb_eco2: SIGNOFF PASS btb_eco2: 32 passed; not applicable: antenna, levels (3464 s)
+   ...
+   0 of 38 failed; a level marked open is not signed off
+
+The own checks and their times in that run: ``scan-shift`` 6 s, ``xprop``,
+``clock-report`` 125 s, ``vt-share``, ``check-floorplan``,
+``check-floorplan-final``, ``check-eco``, ``handoff-checks`` 18 s,
+``bench-configs`` 1,190 s; release 1.1's six and its four-state run; release
+1.2's six and its four-state run (its hand-off SPEF check among them);
+release 1.3's six, its four-state run, ``eco2-bench-configs`` 673 s,
+``eco2-bench-900`` 1,553 s, ``eco2-clear-bench`` 419 s and ``eco2-timing-900``
+464 s. All passed.
+
+At 2f9ead6, ``make signoff`` ran the four sign-off runs side by side, with the
 ``--release`` run of the second clone on the machine. Each run's own process
 holds up to 9 GB, the 47 GB ran out, and the kernel stopped the ``btb_1ghz``
-run three minutes in, so the summary counted it as failed. It was run again
-alone in the same clone, and the kernel stopped it again after 75 minutes,
-when a landing test had been started beside it. Up to then every check that
-it had reached passed but the four open items (bench, coverage, mutants and
-gatesim on the ``saturate`` run), which were OPEN; drc, goals, faults and record
-had not been reached. A third run alone, started at the end of ``make
-signoff``, had again passed every check that it reached but the four open
-items when this section was written. Commit 9937857 makes ``make signoff`` run two
-sign-off runs at a time; it has not been run from a clean clone since.
+run three minutes in. Run again alone in the same clone, it was stopped again
+after 75 minutes, when a landing test had been started beside it. Commit
+9937857 makes ``make signoff`` run two sign-off runs at a time, which the run
+at 57e378f did.
 
 The first ``--release`` attempt, after ``make eco2-handoff`` alone, stopped on
 the frozen check's start, release 1.2's final DEF, which that target did not

@@ -84,21 +84,18 @@ unchanged at 1.0 ns and 1.111 ns on the 1.3 RTL and netlists, and the new
 clear-stall runs pass there and fail on 1.2's RTL; both planted events are
 caught; the own checks pass on the 1.3 layout, its 900 MHz timing included; the
 review table holds SG-1 to SG-5 and ES-1 to ES-4; the views are committed.
-From clean clones of commit 2f9ead6, `signoff run signoff/btb_eco2.toml
---release` gave SIGNOFF PASS (32 passed, faults 2 of 2, record 19 of 19), and
-`make signoff` rebuilt all four final DEFs to their manifests' md5 sums and
-gave SIGNOFF PASS for 1.0, 1.1 and 1.3, with 33 of its 34 own checks passed
-(every 1.3 check among them). Its 1.2 run was stopped by the kernel
-out of memory, with four sign-off runs side by side, so the clean-clone
-release bar is not yet met in full (doc/release.rst, Release runs of 1.3);
-`make signoff` now runs two at a time. The landing test passed 18 of 18 in 15
-minutes (commit 6bd01cc).
+The release commit is 57e378f. From a clean clone of it, `make signoff`
+rebuilt all four final DEFs to their manifests' md5 sums, gave SIGNOFF PASS for
+1.0, 1.1 and 1.3 and SIGNOFF OPEN for 1.2 on exactly its four pending rows, and
+passed all 34 own checks (0 of 38 failed, 3 h 24 min). From a clean clone of
+commit 2f9ead6, `signoff run signoff/btb_eco2.toml --release` gave SIGNOFF PASS
+(32 passed, faults 2 of 2, record 19 of 19). Details in doc/release.rst,
+Release runs of 1.3. The 900 MHz power and drop are from commit a8ca735 (`make
+eco2-power-900`), and the simulator findings below from commit c31f65c. The
+landing test passed 18 of 18 in 15 minutes (commit 6bd01cc).
 
 Open (details in doc/release.rst and the integration guide):
 
-- `make signoff` has not completed from a clean clone with 1.2's run in it:
-  1.2's verdict there, and the own checks that need it (the 1.2 hand-off SPEF
-  check), stand on the runs of release 1.2.
 - Release 1.2 is not signed off (its four rows in `signoff/pending`); 1.3
   replaces it.
 - The margin at 1.0 GHz (+56.7 ps) stops at the `upd_valid` path into the

@@ -364,7 +364,7 @@ simulators). Sign-off's runs of ``reclaim`` and ``reset_transfer`` at 1.111 ns,
 and of 1.3's 10.05 ns runs at 1.0 ns, pass with 1 to 12 edges of ``clk``
 missing. ``make bench-sim`` runs every bench run of 1.0, 1.1 and 1.3, and the
 ``ring`` run at 10.05 ns, in the project's simulator, which misses none: 112 of
-112 pass (commit of the run record Simulator edges). No verdict changes.
+112 pass (commit c31f65c, run record Simulator edges). No verdict changes.
 
 
 Release runs of 1.3

@@ -452,31 +452,36 @@ Landing test
 sign-off, release 1.0's flow through global placement with its checks, and
 the benches; the first three steps in order and the rest side by side. A
 sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. From a clean clone of
-commit 6bd01cc with an empty ``HOME`` (15 cores, beside the recorded sign-off
-run of 1.3), 18 steps passed in 14 minutes 44 seconds:
+commit a8ca735 with an empty ``HOME`` (15 cores, with nothing else running),
+19 steps passed in 14 minutes 30 seconds. The earlier run, from commit 6bd01cc
+beside the recorded sign-off run of 1.3, had 18 steps (no bench in the
+project's simulator) and took 14 minutes 44 seconds:
 
-====================================================================== ======
-Step                                                                        s
-====================================================================== ======
-tools present                                                               1
-release 1.1 patch through synthesis                                         8
-release 1.3 patch through synthesis                                         7
-release 1.0 sign-off on sources                                           653
-release 1.0 flow through global placement                                  48
-release 1.0 scan stitching and detailed placement                          10
-release 1.0 equivalence of the placed netlist                              20
-release 1.0 early sign-off on the placed layout                           142
-release 1.0 floorplan and scan targets                                      2
-release 1.0 four-state run after reset                                      2
-release 1.1 sign-off on sources                                           609
-release 1.1 early sign-off on the synthesized netlist                     118
-release 1.2 sign-off on sources                                           616
-release 1.2 early sign-off on the synthesized netlist                     114
-release 1.3 sign-off on sources                                           603
-release 1.3 early sign-off on the synthesized netlist                     116
-release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                       560
-bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1               870
-====================================================================== ======
+====================================================================== ======= =======
+Step                                                                   a8ca735 6bd01cc
+                                                                       s       s
+====================================================================== ======= =======
+tools present                                                                0       1
+release 1.1 patch through synthesis                                          8       8
+release 1.3 patch through synthesis                                          5       7
+release 1.0 sign-off on sources                                            601     653
+release 1.0 flow through global placement                                   49      48
+release 1.0 scan stitching and detailed placement                           13      10
+release 1.0 equivalence of the placed netlist                               19      20
+release 1.0 early sign-off on the placed layout                            130     142
+release 1.0 floorplan and scan targets                                       1       2
+release 1.0 four-state run after reset                                       1       2
+release 1.1 sign-off on sources                                            583     609
+release 1.1 early sign-off on the synthesized netlist                      115     118
+release 1.2 sign-off on sources                                            560     616
+release 1.2 early sign-off on the synthesized netlist                      113     114
+release 1.3 sign-off on sources                                            578     603
+release 1.3 early sign-off on the synthesized netlist                      115     116
+release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                        557     560
+bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1                856     870
+bench of releases 1.0, 1.1 and 1.3 in the project's simulator, and its      71       -
+clock-edge test
+====================================================================== ======= =======
 
 
 Figures of releases 1.0 to 1.2

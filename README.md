@@ -92,7 +92,7 @@ commit 2f9ead6, `signoff run signoff/btb_eco2.toml --release` gave SIGNOFF PASS
 (32 passed, faults 2 of 2, record 19 of 19). Details in doc/release.rst,
 Release runs of 1.3. The 900 MHz power and drop are from commit a8ca735 (`make
 eco2-power-900`), and the simulator findings below from commit c31f65c. The
-landing test passed 18 of 18 in 15 minutes (commit 6bd01cc).
+landing test passed 19 of 19 in 14 minutes 30 seconds (commit a8ca735).
 
 Open (details in doc/release.rst and the integration guide):
 

@@ -78,6 +78,7 @@ endif
 -include eco/eco.mk
 -include grade/grade.mk
 -include eco2/eco2.mk
+-include spares/spares.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place
@@ -135,7 +136,8 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
-signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff
+signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff spares-handoff
 	bash flow/signoff_levels.sh $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop \
 	  $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop $(addprefix eco2-,$(eco2_checks)) eco2-xprop \
-	  eco2-bench-configs eco2-bench-900 eco2-clear-bench eco2-timing-900
+	  eco2-bench-configs eco2-bench-900 eco2-clear-bench eco2-timing-900 \
+	  $(addprefix spares-,$(spares_checks)) spares-xprop spares-check spares-compare spares-bench-900 spares-timing-900

@@ -68,7 +68,8 @@ eco2-xprop: eco2-src
 .PHONY: eco2-design-900
 eco2-design-900:
 	@mkdir -p $(eco2_dir)
-	python3 -c 'import json; d = json.load(open("$(eco2_design)")); d["clocks"][0]["period_ns"] = d["clocks"][0]["target_ns"] = 1.111; json.dump(d, open("$(eco2_dir)/design_900.json", "w"), indent=2)'
+	python3 -c 'import json, sys; d = json.load(open("$(eco2_design)")); d["clocks"][0]["period_ns"] = d["clocks"][0]["target_ns"] = 1.111; json.dump(d, open(sys.argv[1], "w"), indent=2)' \
+	  $(eco2_dir)/design_900.json.$$$$ && mv $(eco2_dir)/design_900.json.$$$$ $(eco2_dir)/design_900.json
 
 # the released bench at REGION_ENTRIES 48, 64 and 80, at 1.111 ns
 eco2-bench-configs: eco2-src eco2-design-900

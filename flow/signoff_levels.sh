@@ -2,13 +2,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-levels=(btb btb_eco1 btb_1ghz btb_eco2)
+levels=(btb btb_eco1 btb_1ghz btb_eco2 btb_spares)
 jobs=${SIGNOFF_JOBS:-7}
 
 # A whole sign-off run of this block holds up to 9 GB in its own process, so
-# two run at a time: four side by side, with a fifth run on the machine, ran
+# three run at a time: four side by side, with a fifth run on the machine, ran
 # 47 GB out of memory and the kernel stopped one.
-parallel=${SIGNOFF_PARALLEL:-2}
+parallel=${SIGNOFF_PARALLEL:-3}
 mkdir -p build/signoff
 
 # Release 1.2 stays open on its listed erratum, so its run is expected to end
@@ -51,16 +51,29 @@ for level in "${levels[@]}"; do
     failed=$((failed + 1))
 done
 
-# own checks, one after another; each runs even after a failure
+# own checks, two at a time, each with its own log; each runs even after a failure
+check_parallel=${CHECK_PARALLEL:-2}
+mkdir -p build/signoff/checks
+for check in "$@"; do
+    while [ "$(jobs -rp | wc -l)" -ge "$check_parallel" ]; do
+        wait -n
+    done
+    (
+        start=$SECONDS
+        if make --no-print-directory "$check" > "build/signoff/checks/$check.log" 2>&1; then
+            echo "pass  $check ($((SECONDS - start)) s)" > "build/signoff/checks/$check.result"
+        else
+            echo "FAIL  $check ($((SECONDS - start)) s)" > "build/signoff/checks/$check.result"
+        fi
+    ) &
+done
+wait
 for check in "$@"; do
     echo "=== $check"
-    start=$SECONDS
-    if make --no-print-directory "$check"; then
-        results+=("pass  $check ($((SECONDS - start)) s)")
-    else
-        results+=("FAIL  $check ($((SECONDS - start)) s)")
-        failed=$((failed + 1))
-    fi
+    cat "build/signoff/checks/$check.log"
+    result=$(cat "build/signoff/checks/$check.result" 2>/dev/null || echo "FAIL  $check (no result)")
+    results+=("$result")
+    [[ $result == pass* ]] || failed=$((failed + 1))
 done
 
 echo "=== summary"

@@ -14,6 +14,7 @@ SCAN_CHAINS = 16
 RING_CHAIN = 15
 TOP_SIGNAL_LAYER = "M7"
 CHANNEL_UM = 15.0
+TIE_OUTPUTS = {"L": ("tielo", "TIELO"), "H": ("tiehi", "TIEHI")}
 
 
 def read_settings(path):
@@ -214,6 +215,26 @@ def main():
         if re.search(r"\+ ROUTED[^;]*\b(M8|M9)\b", statement):
             check(False, f"net {name} routed above {TOP_SIGNAL_LAYER}")
     flops = {name for name, (master, *_) in placed.items() if master.startswith("SDFH")}
+
+    # A spare flop with every input on its own group's tie cell is not a
+    # functional flop and stays off the chains; with one input elsewhere it is one.
+    def tied_spare(name):
+        group = re.match(r"(spare_g\d+)_", name)
+        if not group:
+            return False
+        for pin in ("D", "SI", "SE", "CLK"):
+            drivers = [member for member in nets.get(pin_net.get((name, pin)), [])
+                       if member[0] == "PIN" or member[1] in ("Y", "QN", "L", "H")]
+            if len(drivers) != 1 or drivers[0][1] not in TIE_OUTPUTS:
+                return False
+            instance, output = drivers[0]
+            suffix, prefix = TIE_OUTPUTS[output]
+            if instance != f"{group[1]}_{suffix}" or not placed.get(instance, ("",))[0].startswith(prefix):
+                return False
+        return True
+
+    tied = {name for name in flops if tied_spare(name)}
+    flops -= tied
     plain = [name for name, (master, *_) in placed.items() if re.match(r"DFF|DHL|DLL", master)]
     check(not plain, f"{len(plain)} flip-flops without scan {plain[:3]}")
     # repair may put buffers and inverter pairs on scan paths
@@ -273,6 +294,7 @@ def main():
             else:
                 check(ring == 0, f"chain {chain}: core-domain flops only ({ring} ring flops)")
     check(len(covered) == len(flops), f"{len(covered)} of {len(flops)} scan flops on a chain")
+    print(f"{len(tied)} tied spare flip-flops left out")
 
     print(f"{len(failures)} failed")
     return 1 if failures else 0

@@ -6,6 +6,8 @@ import sys
 CHAINS = 16
 BUFFERS = re.compile(r"(BUF|HB)")
 INVERTERS = re.compile(r"(INV|CKINV)")
+SPARE_GROUP = re.compile(r"(spare_g\d+)_")
+TIE_OUTPUTS = {"L": ("tielo", "TIELO"), "H": ("tiehi", "TIEHI")}
 
 
 def read_def(path):
@@ -39,7 +41,7 @@ def read_def(path):
         for instance, pin in re.findall(r"\( (\S+) (\S+) \)", words.split(" + ")[0]):
             instance = instance.replace("\\", "")
             pin_net[instance, pin] = net
-            if instance == "PIN" or pin in ("Y", "QN"):
+            if instance == "PIN" or pin in ("Y", "QN", "L", "H"):
                 drivers.setdefault(net, []).append((instance, pin))
         if " + " in words or words.endswith(";"):
             net = None
@@ -67,7 +69,25 @@ def main():
             inversions += bool(INVERTERS.match(master))
             net = pin_net.get((instance, "A"))
 
+    # A spare flop with every input on its own group's tie cell is not a
+    # functional flop and stays off the chains; with one input elsewhere it is one.
+    def tied_spare(name):
+        group = SPARE_GROUP.match(name)
+        if not group:
+            return False
+        for pin in ("D", "SI", "SE", "CLK"):
+            cells = drivers.get(pin_net.get((name, pin)), [])
+            if len(cells) != 1 or cells[0][1] not in TIE_OUTPUTS:
+                return False
+            instance, output = cells[0]
+            suffix, prefix = TIE_OUTPUTS[output]
+            if instance != f"{group[1]}_{suffix}" or not masters.get(instance, "").startswith(prefix):
+                return False
+        return True
+
     flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    tied = {name for name in flops if tied_spare(name)}
+    flops -= tied
     seen = set()
     rows = []
     failures = 0
@@ -111,6 +131,7 @@ def main():
 
     unchained = len(flops - seen)
     print(f"{len(seen)} of {len(flops)} scan flops on a chain")
+    print(f"{len(tied)} tied spare flip-flops left out")
     if unchained:
         failures += 1
     if args.out:

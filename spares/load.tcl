@@ -5,6 +5,12 @@ set ::clock_tree_built 1
 set_thread_count $threads
 load_corner_libraries $repair_corners
 read_def [file join $build_dir spares spliced.def]
+
+# A DEF holds the supply connections but not the rules that made them, so the
+# final stage's global_connect would leave fill and spares off the supplies.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 save_stage eco
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer M5

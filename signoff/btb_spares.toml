@@ -226,6 +226,13 @@ command = "python3 flow/scan_chains.py build/spares/final/btb.def"
 says = "8635 of 8636 scan flops on a chain"
 needs = ["build/spares/final/btb.def"]
 
+[[fault]]
+name = "spare_gds_stray_metal"
+build = "$PYTHON_EXE tests/cases/spare_gds_stray.py build/spares/final/btb.gds"
+command = "$PYTHON_EXE flow/gds_spare_compare.py build/eco2/final/btb.gds build/spares/final/btb.gds build/eco2/eco/btb.def build/eco2/final/btb.def build/spares/final/btb.def build/spares/reports/spare_map.csv build/spares/reports/spare_changes.txt build/platform/asap7/lef build/platform/asap7/KLayout/asap7.lyp"
+says = "GDS COMPARE FAIL"
+needs = ["build/eco2/final/btb.gds", "build/spares/final/btb.gds", "build/eco2/eco/btb.def", "build/eco2/final/btb.def", "build/spares/final/btb.def"]
+
 # committed hand-off views and the spare map
 [[rebuilt]]
 committed = "views/spares/lef/btb.lef"

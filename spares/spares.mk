@@ -94,7 +94,25 @@ spares-power-900: spares
 spares-check: spares
 	python3 flow/check_spares.py $(spares_final)/$(top).def $(spares_map) $(spares_plan)
 
-# cell and net changes against release 1.3, and the layers of the GDS judged against them
+# cell and net changes against release 1.3
 spares-changes: spares
 	python3 flow/def_changes.py $(eco2_final)/$(top).def $(spares_final)/$(top).def > $(spares_dir)/reports/changes.txt
 	tail -1 $(spares_dir)/reports/changes.txt
+
+# the 1.4 GDS against 1.3's, judged by the change list: base layers only in the
+# row gaps that took a spare, metal only there and on the tie nets
+spares_compare = $(PYTHON_EXE) flow/gds_spare_compare.py $(eco2_final)/$(top).gds $(spares_final)/$(top).gds \
+  $(eco2_dir)/eco/$(top).def $(eco2_final)/$(top).def $(spares_final)/$(top).def $(spares_map) $(spares_changes) \
+  $(platform)/lef $(platform)/KLayout/asap7.lyp
+spares-compare: spares
+	$(spares_compare) | tee $(spares_dir)/reports/gds_compare.txt
+
+# setup endpoints that each kind can serve at its radius, at 1.0 GHz and with 1.1's 900 MHz constraints
+.PHONY: spares-endpoints
+spares-endpoints: spares
+	for clock in 1ghz 900; do \
+	  sdc=constraints/btb_func.sdc; [ $$clock = 1ghz ] && sdc=$(grade_sdc); \
+	  LAYOUT_DIR=$(spares_dir) PLATFORM_DIR=$(wildcard $(platform)) SDC_FUNC=$$sdc ENDPOINT_LABEL=$$clock \
+	    $(PNR_RUN) -log $(spares_dir)/reports/endpoints.$$clock.log spares/endpoints.tcl || exit 1; \
+	done
+	grep -h '^endpoints' $(spares_dir)/reports/endpoints.1ghz.log $(spares_dir)/reports/endpoints.900.log

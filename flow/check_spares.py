@@ -91,7 +91,7 @@ def read_lef(paths):
 def read_map(path):
     rows = {}
     with open(path, newline="") as handle:
-        reader = csv.reader(handle)
+        reader = csv.reader(line for line in handle if not line.startswith("#"))
         header = next(reader, None)
         if header != MAP_HEADER:
             raise InputError(f"map {path}: header {header} is not {','.join(MAP_HEADER)}")

@@ -71,7 +71,7 @@ def read_lef(paths):
 def read_map(path, unit):
     spares = {}
     with open(path, newline="") as handle:
-        reader = csv.reader(handle)
+        reader = csv.reader(line for line in handle if not line.startswith("#"))
         if next(reader, None) != MAP_HEADER:
             raise InputError(f"{path} is no spare map")
         for fields in reader:

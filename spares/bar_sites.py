@@ -10,7 +10,7 @@ parser.add_argument("log")
 parser.add_argument("drc")
 args = parser.parse_args()
 
-rows = {row["name"]: row for row in csv.DictReader(open(args.map))}
+rows = {row["name"]: row for row in csv.DictReader(line for line in open(args.map) if not line.startswith("#"))}
 
 
 def box(row):

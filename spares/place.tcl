@@ -295,6 +295,7 @@ puts [format "spares: %d cells in %d groups, worst member %.2f um from its group
 # spare map and change list, orientations in the DEF's names
 set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
 set map [open [file join $report_dir spare_map.csv] w]
+puts $map "# spare map of release 1.4, written by make spares (spares/place.tcl); lower-left corners in um"
 puts $map "name,cell,kind,group,x_um,y_um,width_um,height_um,orient"
 set changes [open [file join $report_dir spare_changes.txt] w]
 foreach spare $spares {

@@ -18,7 +18,7 @@ parser.add_argument("--height-um", type=float, default=0.1)
 args = parser.parse_args()
 
 with open(args.map, newline="") as source:
-    spans = [(float(row["y_um"]), float(row["y_um"]) + float(row["height_um"])) for row in csv.DictReader(source)]
+    spans = [(float(row["y_um"]), float(row["y_um"]) + float(row["height_um"])) for row in csv.DictReader(line for line in source if not line.startswith("#"))]
 if not spans:
     sys.exit(f"spare gds stray: no spares in {args.map}")
 

@@ -12,7 +12,9 @@ parser.add_argument("--dy", type=float, default=0.0)
 args = parser.parse_args()
 
 with open(args.map_file, newline="") as source:
-    rows = list(csv.reader(source))
+    lines = source.readlines()
+comments = [line for line in lines if line.startswith("#")]
+rows = list(csv.reader(line for line in lines if not line.startswith("#")))
 header, body = rows[0], rows[1:]
 if header[:6] != ["name", "cell", "kind", "group", "x_um", "y_um"] or not body:
     sys.exit(f"spare group moved: {args.map_file} is no spare map")
@@ -28,6 +30,7 @@ for row in body:
 if not moved:
     sys.exit(f"spare group moved: no group {group} in {args.map_file}")
 with open(args.map_file + ".new", "w", newline="") as target:
+    target.writelines(comments)
     csv.writer(target, lineterminator="\n").writerows([header] + body)
 os.replace(args.map_file + ".new", args.map_file)
 print(f"group {group}: {moved} spares moved by {args.dx:g} um in x and {args.dy:g} um in y in {args.map_file}")

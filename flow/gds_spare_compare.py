@@ -16,7 +16,7 @@ FILLER = re.compile(r"(FILLER|DECAP)")
 METAL = re.compile(r"(M[1-9]|V[1-9]|Pad)$")
 PLACED = re.compile(r"- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 ORIENTS = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FW": 5, "FN": 6, "FE": 7}
-MAP_ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FW", "MYR90": "FE"}
+MAP_ORIENTS = {name: name for name in ("N", "S", "E", "W", "FN", "FS", "FE", "FW")}
 SLIVER_DBU = 1
 
 

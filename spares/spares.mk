@@ -35,6 +35,8 @@ spares_stage_files := spares/place.tcl spares/route_ties.tcl spares/load.tcl spa
   spares/bar_sites.py spares/splice.py flow/settings.tcl $(grade_sdc) tools/tools.mk
 $(eval $(call content_stamp,spares-stage,$(spares_stage_files) $(spares_plan) $(eco2_dir)/eco/$(top).odb,$(spares_plan) $(eco2_dir)/eco/$(top).odb))
 
+# the sub-make of the final stage takes this database as it stands
+ifneq ($(LAYOUT_DIR),$(spares_dir))
 $(spares_dir)/eco/$(top).odb: $(stamps)/spares-stage.sum
 	@mkdir -p $(spares_dir)/spares $(spares_dir)/reports
 	SPARE_START=$(eco2_dir)/eco/$(top).odb LAYOUT_DIR=$(spares_dir) PLATFORM_DIR=$(wildcard $(platform)) \
@@ -45,6 +47,7 @@ $(spares_dir)/eco/$(top).odb: $(stamps)/spares-stage.sum
 	python3 spares/stage_report.py $(eco2_dir)/reports/eco.txt $(spares_dir)/reports/spares_timing.txt \
 	  $(spares_changes) $(spares_dir)/reports/tie_route_drc.rpt > $(spares_dir)/reports/eco.txt
 	cat $(spares_dir)/reports/eco.txt
+endif
 
 # release 1.3's database before fill, as its own flow leaves it
 spares-stage: eco2

@@ -97,10 +97,10 @@ check-floorplan: $(placed_dir)/$(top).def
 	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
 
 # README picture of the routed layout
-# the current release's layout: release 1.3
+# the current release's layout: release 1.4
 .PHONY: layout-picture
-layout-picture: eco2 flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco2/final/$(top).def PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
+layout-picture: spares flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/spares/final/$(top).def PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
 	  $(LAYOUT_VIEW_RUN) flow/picture.tcl
 
 # four-state run after reset

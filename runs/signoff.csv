@@ -67,3 +67,20 @@ btb_eco2,setup_slack_ns,0.056695
 btb_eco2,synth_cells,34538
 btb_eco2,timed_endpoints,39732
 btb_eco2,wire_length_um,539996
+btb_spares,bench_capacity_entries,16384
+btb_spares,bench_cycles,20000
+btb_spares,bench_lookup_latency_cycles,5
+btb_spares,bench_lookups_per_kcycle,1000
+btb_spares,cell_area_um2,6804.72
+btb_spares,core_area_um2,53867.2
+btb_spares,die_area_um2,55931.2
+btb_spares,excepted_endpoints,224
+btb_spares,exceptions,8
+btb_spares,hold_slack_ns,0.012941
+btb_spares,max_delays_ns,1
+btb_spares,period_ns,1
+btb_spares,power_mw,78.6768
+btb_spares,setup_slack_ns,0.056559
+btb_spares,synth_cells,34538
+btb_spares,timed_endpoints,39732
+btb_spares,wire_length_um,540481

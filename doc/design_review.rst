@@ -10,7 +10,8 @@ reviewer given only its specification change, the ECO's plan and the interface
 specification, which gave ECO-1 to ECO-6. The plan of the 1.0 GHz speed grade
 (release 1.2) and release 1.3's change, which keeps a stall pulse in a clear
 requested over the ring out of ``LOOKUP_STALLS``, were reviewed in the same way
-and gave SG-1 to SG-5 and ES-1 to ES-4. The last column names the test or run
+and gave SG-1 to SG-5 and ES-1 to ES-4. The spare-cell plan of release 1.4 gave
+SP-1 to SP-5. The last column names the test or run
 that covers each fault.
 
 ================ ======== ============================================= ============================================= =============================================
@@ -127,4 +128,24 @@ ES-4             low      In simulation without delays, moving the ring The ring
                           clock's start within one core cycle gives at  period (10.05 ns).                            cases met
                           most two edge orders, so a sweep of start
                           times repeats cases.
+SP-1             high     Sign-off's frozen check counts new nets as    ``nets_rerouted`` is bounded to exactly the   Sign-off's ``frozen`` and ``goals`` of the
+                          rerouted, and each group adds two tie nets,   map's tie-net count. The tie nets are routed  1.4 level
+                          so a bound of 0 fails. The router also moves  alone in a session where every other net's
+                          neighbours and clock trunks.                  wiring is held as special wires.
+SP-2             high     The scan-chain and floorplan checks count     Full scan is counted over the functional      ``make spares-scan-shift`` and
+                          every SDFH flip-flop and fail unless each is  flip-flops. Spare flip-flops with D, SI, SE   ``spares-check-floorplan-final``, and the
+                          chained.                                      and clock on their group's tie net are left   sign-off fault with one spare input off its
+                                                                        out, and any other unchained flop fails.      tie
+SP-3             medium   A smallest-drive spare into 30 um of M2 costs Gates and the buffer at x2 drive and LVT,     The spare plan in the implementation plan,
+                          70 to 120 ps at SS, above the +56.7 ps        each kind's radius from its Liberty delay,    and ``spares/endpoints.tcl``
+                          margin, so it fixes no near-critical path.    and the endpoints that each kind can serve
+                                                                        stated by slack.
+SP-4             medium   A grid of pitch 2R leaves its corners 60 um   R along routes, pitch R less a placement      ``make spares-check`` and its two sign-off
+                          from a spare along routes, so a distance      allowance, groups moved off macros into       faults
+                          check fails by construction.                  rows, and figures taken from the written map.
+SP-5             medium   Fill is placed again around every spare, so   The GDS comparison is written against the     ``make spares-compare`` and its sign-off
+                          a rule that base layers differ only inside    change list: base layers only in the row      fault
+                          spare footprints fails on a correct layout.   gaps that received a spare, metal only on the
+                                                                        tie nets and inside spare footprints, and
+                                                                        fill changes bounded to those gaps.
 ================ ======== ============================================= ============================================= =============================================

@@ -30,9 +30,22 @@ Release     Part                      Core clock   What it is
 1.3         both parts                1.000 ns and 1.2's layout with ``LOOKUP_STALLS``
                                       1.111 ns     corrected around a clear, a functional
                                                    ECO of one gate
+1.4         both parts                1.000 ns and 1.3's layout with 69 groups of spare
+                                      1.111 ns     cells in free sites, as the base for
+                                                   metal-only ECOs
 =========== ========================= ============ ========================================
 
-Release 1.3 is the release for both parts. It differs from 1.2 in one AND3
+Release 1.4 is the release for both parts. It differs from 1.3 only by the
+spare cells and their tie nets (see `Spare cells`_): 828 cells in free sites
+and 138 new nets, with every 1.3 cell, connection, wire and clock-tree sink
+kept (sign-off's frozen check). Its outline, pins, supplies and clock tree are
+1.3's, so a top built on 1.3's abstract takes 1.4's unchanged. Its views are in
+``views/spares/``, with the spare map: the 1.0 GHz part times it with
+``views/spares/sdc``, and the 900 MHz part with ``views/eco1/sdc``. Its GDS
+differs from 1.3's only in the row gaps that took a spare (base layers and
+fill) and on M1 to M4 and V1 to V3 there and along the tie nets.
+
+Release 1.3 served both parts before 1.4. It differs from 1.2 in one AND3
 cell, placed in a free site, and four nets routed again: the stall event of
 ``LOOKUP_STALLS`` is gated from a ring clear's first cycle until the clear ends
 (see `LOOKUP_STALLS erratum of releases 1.0 to 1.2`_). Its outline, pins,
@@ -303,6 +316,37 @@ passes no rising edge through a clock gate whose test enable is held at 1, so
 the ``shift`` views were written with ``scan_enable`` free. They contain the
 scan paths, ``scan_enable``'s own setup and hold arcs and the functional paths
 at the shift period.
+
+Spare cells
+-----------
+
+From release 1.4 the layout holds 69 groups of spare cells, placed in free
+sites among the logic and in the channels between the memories, so that a later
+functional fix can be made in the metal and via layers alone. Each group holds
+a scan flip-flop (SDFHx2), a NAND2, a NOR2, two inverters, an AND3, an OR3, an
+AO22, an XOR2 and a buffer, all LVT at x2 drive, and a TIELO and a TIEHI cell.
+Every spare input is tied to its group's tie cells and every spare output is
+open. The flip-flops are off the scan chains with their clock tied low, so they
+neither load the clock tree nor change a chain. The implementation plan,
+section Spare cells, derives the group, each kind's radius and the grid.
+
+The spare map ``views/spares/spare_map.csv`` lists every spare and tie cell by
+instance name, cell, kind, group and placement (lower-left corner in um, size
+and DEF orientation). It is written by the spare stage and committed with the
+other 1.4 views, and sign-off's rebuilt check compares it with each rebuild.
+Names follow ``spare_gNNN_KIND`` (for example ``spare_g023_nand2``) and the tie
+nets ``spare_gNNN_lo`` and ``spare_gNNN_hi``, so a later ECO finds them in the
+netlist and the DEF by name alone.
+
+A metal-only fix takes the nearest spare of each kind it needs, moves the
+spare's inputs from the tie net to the fix's nets and connects its output. Each
+kind lies within its radius (27 um for the flip-flop, 31 to 40 um for the
+gates, along routes) of every logic cell. A spare flip-flop that is used takes
+its clock from a nearby leaf net of the tree and is stitched into a scan chain
+in the same metal change. The spares add 1.93% to the cell count and no
+function. The 1.4 abstract holds 1.3's pins, supply pins and obstructions (in
+another order), and its timing views differ from 1.3's by at most 0.32 in a
+table value (ps or fF) and in the cell area, 100.6 um2 larger.
 
 Power
 -----

@@ -162,6 +162,108 @@ write data east and the bank results west on M5 to M7, over the macros, which
 block only M1 to M4. Its rows hold the update input registers, placed in a 12 um
 region at its east end beside the update pins, and repeaters.
 
+Spare cells
+-----------
+
+From release 1.4 the layout holds groups of spare cells, so that a later
+functional fix can be made in the metal and via layers alone. Each group serves
+the fixes that the block has needed: ECO 1 added a register bit with its load
+enable, address decode and read-back (AND, NOR and AND-OR gates, inverters and a
+buffer), and ECO 2 gated one register input with an AND3.
+
+======== ====================== ===================== ==========================
+Kind     Cell                   Inputs tied to        Use
+======== ====================== ===================== ==========================
+dff      SDFHx2_ASAP7_75t_L     low (D, SI, SE, CLK)  a register bit
+nand2    NAND2x2_ASAP7_75t_L    high                  decode, enable
+nor2     NOR2x2_ASAP7_75t_L     low                   decode, enable
+inv0     INVx2_ASAP7_75t_L      high                  polarity
+inv1     INVx2_ASAP7_75t_L      high                  polarity
+and3     AND3x2_ASAP7_75t_L     high                  gating, as in ECO 2
+or3      OR3x2_ASAP7_75t_L      low                   gating
+ao22     AO22x2_ASAP7_75t_L     high                  select, read-back
+xor2     XOR2x2_ASAP7_75t_L     low                   compare, parity
+buf      BUFx2_ASAP7_75t_L      low                   a long new net
+tielo    TIELOx1_ASAP7_75t_L    drives the low net
+tiehi    TIEHIx1_ASAP7_75t_L    drives the high net
+======== ====================== ===================== ==========================
+
+The flip-flop is the design's scan flip-flop type at its next drive. The gates
+and the buffer are at x2 drive and LVT, because a metal-only connection adds a
+wire that a smallest-drive cell cannot afford. At SS, a NAND2xp5 into 30 um of
+M2 and one far input pin takes 84 ps and a NOR2xp33 140 ps, against +56.7 ps of
+setup margin at 1.0 GHz.
+
+Each kind's radius is the M2 length (x plus y, as the wire is routed) at which
+the wire adds 25 ps at SS to the cell's own delay. The delay is read from the
+kit's Liberty tables at SS with a 40 ps input slew, into the wire (46.2 ohm and
+0.1845 fF per um, the platform's M2 figures) and a 0.6 fF pin at its end, plus
+the wire's Elmore delay. ``spares/plan.py`` gives these figures.
+
+====== ========= ======= ============== ============
+Kind   Unloaded  Radius  At its radius  At 30 um
+====== ========= ======= ============== ============
+dff    67.4 ps   27.0 um 92.4 ps        95.0 ps
+nand2  18.7 ps   34.5 um 43.5 ps        40.0 ps
+nor2   15.1 ps   36.5 um 39.9 ps        34.9 ps
+inv    11.1 ps   31.0 um 35.7 ps        35.0 ps
+and3   34.7 ps   33.0 um 59.7 ps        57.3 ps
+or3    42.2 ps   35.0 um 67.0 ps        63.3 ps
+ao22   36.1 ps   38.0 um 61.0 ps        55.3 ps
+xor2   43.3 ps   34.5 um 68.1 ps        64.6 ps
+buf    28.7 ps   40.0 um 53.5 ps        46.5 ps
+====== ========= ======= ============== ============
+
+Every group holds every kind, so the flip-flop's radius of 27 um sets the
+spacing. The group points lie on a square grid whose pitch is that radius less a
+3 um allowance for legalization, 24 um. Measured along routes, no point of the
+core is then farther than one pitch from a grid point. A grid point that falls
+on a macro or its keep-out has no row, and its group moves to the nearest row.
+A moved group within half a pitch of another is dropped, as is a group with no
+logic cell within one pitch. Where legalization or a move leaves a logic cell
+beyond a kind's radius of every spare of that kind, the stage adds a group at
+that cell.
+
+The release 1.4 layout has 69 groups: 68 of the 12 by 8 grid (65 grid points
+moved off macros, of which 24 merged, and 4 over no logic) and one added. The
+828 cells (690 spares and 138 tie cells) are 1.93% of the 42,957 standard
+cells, taps and fill aside, and take 100.6 um2, 0.19% of the core. The worst
+distance from a logic cell to a spare of each kind is 23.8 to 24.9 um. These
+figures come from the spare map of commit f610711.
+
+A spare's inputs are tied to its own group's tie cells, and its output is left
+open. Instances are named ``spare_gNNN_KIND`` and the tie nets
+``spare_gNNN_lo`` and ``spare_gNNN_hi``. The spare flip-flops are off the scan
+chains, with their clock, scan enable and scan input tied low, and full scan is
+counted over the functional flip-flops. A fix that uses a spare flip-flop takes
+its clock from a nearby leaf net of the tree and stitches it into a chain in the
+same metal change, ahead of the chain's output gate.
+
+A metal-only fix that puts a spare of a kind on a path needs at least that
+kind's delay at its radius in setup slack at SS, and more where the driver's own
+wire grows. The counts below are endpoints of the 1.4 layout whose slack at SS
+lies below that delay, from ``make spares-endpoints`` on the layout of commit
+f610711.
+
+====== ============== ================ ================
+Kind   At its radius  Below, 1.0 GHz   Below, 900 MHz
+====== ============== ================ ================
+dff    92.4 ps        191              0
+and3   59.7 ps        1                0
+ao22   61.0 ps        1                0
+or3    67.0 ps        2                0
+xor2   68.1 ps        2                0
+others 35.7-53.5 ps   0                0
+====== ============== ================ ================
+
+Of the 19,909 setup endpoints, only the two paths from ``upd_valid``, into the
+enable of the update queue's input clock gate (+59.6 ps on the router's extraction, +56.6 ps in sign-off) and into
+``upd_ready``, are below a gate's delay at 1.0 GHz. The first is the path that
+limits the 1.0 GHz margin, and the fix that would widen it, a register ahead of
+the gate's enable, is a change of the update interface's cycle timing that a
+metal-only change cannot make. At 900 MHz every endpoint can take a spare of
+every kind.
+
 Power grid
 ----------
 

@@ -367,6 +367,119 @@ missing. ``make bench-sim`` runs every bench run of 1.0, 1.1 and 1.3, and the
 112 pass (commit c31f65c, run record Simulator edges). No verdict changes.
 
 
+Figures of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+These were the README's figures while 1.3 was the current release. They are
+from the whole sign-off run ``signoff run signoff/btb_eco2.toml --record``
+(recorded at commit 4186761) and from the own checks on the layout of commit
+29932d3, unless a row names another run. Figures that involve the memories rest
+on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target (specification)
+     - Limit
+     - 1.0 GHz (server part)
+     - 900 MHz (release 1.1's constraints)
+     - Source
+   * - Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty
+     - 1.000 ns; 1.111 ns
+     - +56.7 ps (func), +662.1 ps (shift)
+     - +167.7 ps
+     - sign-off ``slack``; ``make eco2-timing-900``
+   * - Setup at TT and FF (func)
+     - as above
+     - +133.9 ps, +173.7 ps
+     -  
+     - sign-off ``slack``
+   * - Hold at FF, 10 ps uncertainty, both modes
+     - 0 ns
+     - +12.9 ps
+     - +12.9 ps
+     - sign-off ``slack``; ``make eco2-timing-900``
+   * - Insertion delay of ``clk``
+     - 350 ps
+     - 310.7 ps (SS), 244.1 (TT), 210.2 (FF)
+     - the same tree
+     - ``make eco2-clock-report``
+   * - Clock skew of ``clk``, held words included
+     - 80 ps
+     - 65.7 ps (SS); sign-off 64.1 ps
+     - the same tree
+     - own clock report, sign-off ``clocks``
+   * - Port registers from the mean clock arrival
+     - 45 ps (plan), 55 ps (sign-off)
+     - 24.5 ps (own, SS); sign-off 25.8 ps
+     - the same tree
+     - own clock report, sign-off ``clocks``
+   * - Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns
+     - as stated
+     - met
+     - met
+     - sign-off ``sdc``, ``slack``
+   * - Crossings and resets bounded
+     - one core period
+     - 1.0 ns
+     - 1.111 ns
+     - sign-off ``exceptions``
+   * - SLVT share of cells
+     - 32%
+     - 1.63% (685 of 42,129)
+     -  
+     - ``make eco2-vt-share``
+   * - Outline, pins, placement, clock tree
+     - 1.5:1 at 54%, die 55,931.2 um2; pin sides as specified
+     - release 1.2's, unchanged
+     -  
+     - sign-off ``frozen``, ``make eco2-check-floorplan-final``
+   * - Signal layers
+     - M1 to M7, M8 and M9 power
+     - met
+     -  
+     - sign-off ``routing``
+   * - Static IR drop per rail
+     - 3%
+     - 0.64% (4.46 mV), fed at the block's M9 pins
+     - 0.57% (4.01 mV)
+     - sign-off ``ir``; ``make eco2-power-900``
+   * - Power
+     - none
+     - 78.7 mW with every 256x128 macro charged 4.44 mW
+     - 70.9 mW with each charged 4 mW (workload at 1.112 ns)
+     - sign-off ``power``; ``make eco2-power-900``
+   * - Lookup latency, capacity, throughput
+     - 5 cycles, 16,384, 1 a cycle
+     - 5, 16,384, 1,000 per 1,000 cycles
+     - the same at 1.111 ns
+     - testbench figures
+   * - Bench: released runs, clear-stall runs
+     - every run passes
+     - 12 of 12 on RTL and both netlists; 3 of 3
+     - 12 of 12 on RTL and both netlists; 3 of 3
+     - sign-off ``bench``, ``gatesim``; ``make eco2-bench-900``, ``eco2-clear-bench``
+   * - Mutants, coverage
+     - sign-off bars
+     - 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches
+     -  
+     - sign-off ``mutants``, ``coverage``
+   * - ECO goals
+     - cells added 1, removed, resized and moved 0, nets rerouted at most 4
+     - 1, 0, 0, 0, 4
+     -  
+     - sign-off ``goals``
+   * - Scan
+     - full scan, 16 chains
+     - 8,635 flip-flops, chains of release 1.1, shift simulated
+     -  
+     - ``make eco2-scan-shift``
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - pass; DRC on a sample of 116 of 580 windows
+     -  
+     - sign-off ``drc``, ``lvs``
+
 Release runs of 1.3
 ~~~~~~~~~~~~~~~~~~~
 
@@ -444,6 +557,78 @@ The first ``--release`` attempt, after ``make eco2-handoff`` alone, stopped on
 the frozen check's start, release 1.2's final DEF, which that target did not
 build; commit 72bdd33 makes ``make eco2`` build it, and the run above followed
 ``make 1ghz eco2-handoff``.
+
+
+Release 1.4
+-----------
+
+Release 1.4 serves both parts. It is release 1.3's routed layout with 69 groups
+of spare cells in free sites and their 138 tie nets, with no change of
+function, as the base for later metal-only ECOs. ``make spares`` runs the spare
+stage (``spares/``) on a copy of 1.3's database before fill and the 1.0 flow's
+final stage on the result: 828 cells added, no cell removed, resized or moved,
+and only the new tie nets routed, every other wire held. The plan is derived in
+the implementation plan, section Spare cells, and the stage is described in the
+run record Spare cells. It is signed off at 1.0 GHz with the constraints of
+``constraints/1ghz`` and timed at 900 MHz with release 1.1's. Its views are
+committed under ``views/spares/``, written by ``make spares-handoff-views``,
+with the spare map and ``views/spares/MANIFEST`` for the build products.
+
+======================================= ==================================
+View                                    md5
+======================================= ==================================
+``views/spares/lef/btb.lef``            4d0e2b4896e14fe692d7dff22314764b
+``views/spares/lib/btb_func_SS.lib``    f67e867c8f5a88f3ae96c34b5f4eab96
+``views/spares/lib/btb_func_TT.lib``    d5270eba5631646fb2da86f3f7d315f1
+``views/spares/lib/btb_func_FF.lib``    c7a7729bbbeec4fea457627f0bb88494
+``views/spares/lib/btb_shift_SS.lib``   f85a0ef8347125ee19d4e8796538efef
+``views/spares/lib/btb_shift_TT.lib``   593bf916f05cf9cb9ffb3b5ae9d2a3f9
+``views/spares/lib/btb_shift_FF.lib``   20831cc0c3f5aead5e6e8c9cde19ab3b
+``views/spares/sdc/btb_func.sdc``       65611a9a3bbb3a06f7b4f2201721882a
+``views/spares/sdc/btb_shift.sdc``      8ace6b11c62b0b8865dcdd42882eee1c
+``views/spares/sdc/btb_common.sdc``     8b038eed7b588b99aedb88a15d3041ed
+``views/spares/sdc/btb_scan.sdc``       518d3593f1a87bbc03440c3da23a6acb
+``views/spares/spare_map.csv``          9fcc8cc773ab211d0ece57cb72b7bd2c
+``final/btb.def`` (build)               70b75086ee5023906fe93e106a335850
+``gds/btb.gds`` (build)                 abbabcad10c11d3acaa1aae6392d96cd
+``netlist/btb.v`` (build)               5c0f927ec4f650a269f9bb9aa07b1137
+``netlist/btb.pg.v`` (build)            6303afa95671efd083f4bc513c97c2a4
+``spef/btb.spef`` (build)               9794c26e2ee353e4402c14199987f9e6
+======================================= ==================================
+
+GDS layers of 1.4
+~~~~~~~~~~~~~~~~~
+
+``make spares-compare`` judges the 1.4 GDS against 1.3's with the change list.
+The base layers differ only in the 329 row gaps that took a spare, where fill
+was placed again (Gate, GCut, Active, LIG, LISD, V0, SDT, SLVT and LVT), and
+the metal only inside spare footprints and along the tie nets (M1 to M4, V1 to
+V3). Nothing above M4 differs. A later ECO that uses these spares changes only
+metal and via layers, as long as it adds no cell.
+
+What was run on 1.4
+~~~~~~~~~~~~~~~~~~~
+
+On the layout of commit f610711, in the working tree:
+
+- ``signoff run signoff/btb_spares.toml --record``: SIGNOFF PASS, 31 checks
+  passed (antenna, levels and record not applicable), rows recorded at commit
+  e9ff18a. Its frozen check held the layout to the 1.3 final DEF but for
+  ``spare*``, its goals the stage's exact bounds, and its faults check caught
+  1.3's two planted events and the five planted spare faults.
+- ``make spares-timing-900`` (``signoff run signoff/btb_eco1.toml --only timing
+  -D layout=build/spares``): every timing check of release 1.1's 900 MHz
+  constraints passed, setup +167.6 ps at SS and hold +12.9 ps at FF.
+- ``make spares-check``, ``spares-compare``, ``spares-scan-shift``,
+  ``spares-clock-report``, ``spares-vt-share``, ``spares-check-floorplan-final``,
+  ``spares-check-eco``, ``spares-xprop``, ``spares-changes`` and
+  ``spares-endpoints``: all pass; ``spares-handoff-checks`` passes once
+  sign-off's report of the layout exists.
+
+What was not run on 1.4: power and drop at 900 MHz, the bench at
+``REGION_ENTRIES`` 48, 64 and 80 and the clear-stall runs outside sign-off
+(the sources are 1.3's files, on which they passed), and a metal-only fix with
+the spares.
 
 Landing test
 ~~~~~~~~~~~~

@@ -5,10 +5,10 @@ cd "$(dirname "$0")/.."
 levels=(btb btb_eco1 btb_1ghz btb_eco2 btb_spares)
 jobs=${SIGNOFF_JOBS:-7}
 
-# A whole sign-off run of this block holds up to 9 GB in its own process, so
-# three run at a time: four side by side, with a fifth run on the machine, ran
-# 47 GB out of memory and the kernel stopped one.
-parallel=${SIGNOFF_PARALLEL:-3}
+# A whole sign-off run of this block holds up to 9 GB in its own process, and
+# more in the tools it starts, so two run at a time. Three side by side ran the
+# 47 GB machine out of memory, and the kernel stopped four of the five runs.
+parallel=${SIGNOFF_PARALLEL:-2}
 mkdir -p build/signoff
 
 # Release 1.2 stays open on its listed erratum, so its run is expected to end

@@ -630,12 +630,47 @@ What was not run on 1.4: power and drop at 900 MHz, the bench at
 (the sources are 1.3's files, on which they passed), and a metal-only fix with
 the spares.
 
+
+Release runs of 1.4
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran from a clean clone of commit e9ff18a with an empty
+``build/`` and an empty ``HOME``, with three sign-offs at a time. It rebuilt
+all five final DEFs to their manifests' md5 sums (1.0 2c6008c7..., 1.1
+f5f7b671..., 1.2 4df42c1f..., 1.3 4020f382..., 1.4 70b75086...) in 15
+minutes. Three sign-offs side by side then ran the machine's 47 GB out of
+memory: the kernel stopped the runs of 1.0, 1.1, 1.2 and 1.3 between 200 and
+560 s in, with no verdict, and ``make signoff`` went on. The run of 1.4, alone
+after them, gave SIGNOFF PASS: 32 passed (record 19 of 19, faults 7 of 7),
+4043 s. ``make signoff`` runs two sign-offs at a time again from commit
+57fbd2f. The sign-offs of 1.0 to 1.3 were not run again at this commit; their
+configurations, sources and layouts are those of the release run of 1.3, and
+their DEFs matched.
+
+In the same clone, beside it, ``signoff run signoff/btb_spares.toml
+--release`` gave SIGNOFF PASS: 32 passed, faults 7 of 7, record 19 of 19.
+
+Of the own checks that ``make signoff`` ran after the sign-offs, two at a
+time, 41 passed, among them every check of 1.4 (``spares-check``,
+``spares-compare``, ``spares-scan-shift``, ``spares-clock-report``,
+``spares-vt-share``, ``spares-check-floorplan-final``, ``spares-check-eco``,
+``spares-handoff-checks``, ``spares-xprop``, ``spares-timing-900``, and
+``spares-bench-900`` with bench 16 of 16 and gatesim 24 of 24 at 1.111 ns),
+and every check of 1.0 to 1.3 but their hand-off checks. Those four failed
+because they compare the hand-off SPEF with the sign-off report that the
+stopped runs never wrote. The summary read "8 of 50 failed"; the whole run
+took 2 h 39 min, and its largest process held 10.4 GB.
+
 Landing test
 ~~~~~~~~~~~~
 
 ``.ci/run`` runs every level's lock, design and bench checks and its early
 sign-off, release 1.0's flow through global placement with its checks, and
-the benches; the first three steps in order and the rest side by side. A
+the benches; the first three steps in order and the rest side by side. Release
+1.4 added two steps, its sign-off on sources and its early sign-off with the
+spare plan; each passed alone in the working tree (lock and design in 31 s,
+early sign-off in 98 s), and the whole landing test has not yet been timed
+with them. A
 sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. From a clean clone of
 commit a8ca735 with an empty ``HOME`` (15 cores, with nothing else running),
 19 steps passed in 14 minutes 30 seconds. The earlier run, from commit 6bd01cc

@@ -16,7 +16,7 @@ with the core clock at 1.0 GHz (server part) and its layout meets every timing
 check with the 900 MHz constraints of releases 1.0 and 1.1. It is release
 1.3's routed layout with 69 groups of spare cells in free sites, so that a
 later functional fix can be made in the metal and via layers alone, and has
-1.3's function, pins, placement, clock tree and timing. Releases 1.0 to 1.3,
+1.3's function, pins, placement and clock tree, and its timing to within 0.2 ps. Releases 1.0 to 1.3,
 their figures and release runs are in [doc/release.rst](doc/release.rst);
 release 1.2 is not signed off.
 
@@ -25,9 +25,9 @@ The 1.4 layout is built by commit f610711 (`make spares`, the stage in
 figures are from the whole sign-off run `signoff run signoff/btb_spares.toml
 --record` (recorded at commit e9ff18a, rows in [runs/signoff.csv](runs/signoff.csv))
 and from the project's own checks on the same layout, unless a row names
-another run. The spare plan is derived in the implementation plan
-(doc/plan.rst, section Spare cells), and the run record is
-[runs/15_spare_cells.rst](runs/15_spare_cells.rst).
+another run. The spare plan is derived in the implementation plan,
+section Spare cells, and the stage is described in the run record Spare cells
+([runs/](runs/README.rst)).
 
 ![Routed layout of release 1.4](doc/layout.png)
 

@@ -41,7 +41,10 @@ and 138 new nets, with every 1.3 cell, connection, wire and clock-tree sink
 kept (sign-off's frozen check). Its outline, pins, supplies and clock tree are
 1.3's, so a top built on 1.3's abstract takes 1.4's unchanged. Its views are in
 ``views/spares/``, with the spare map: the 1.0 GHz part times it with
-``views/spares/sdc``, and the 900 MHz part with ``views/eco1/sdc``. Its GDS
+``views/spares/sdc``, and the 900 MHz part with ``views/eco1/sdc``. At 900 MHz,
+sign-off's power and drop checks of 1.1's configuration on the 1.4 layout give
+70.896 mW and 0.573% (``make spares-power-900``, commit 87580bb), 1.3's
+figures to within 2 uW. Its GDS
 differs from 1.3's only in the row gaps that took a spare (base layers and
 fill) and on M1 to M4 and V1 to V3 there and along the tie nets.
 

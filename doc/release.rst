@@ -625,7 +625,12 @@ On the layout of commit f610711, in the working tree:
   ``spares-endpoints``: all pass; ``spares-handoff-checks`` passes once
   sign-off's report of the layout exists.
 
-What was not run on 1.4: power and drop at 900 MHz, the bench at
+- ``make spares-power-900`` (``signoff run signoff/btb_eco1.toml --only
+  power,ir -D layout=build/spares``), run at commit 87580bb on the same layout:
+  both checks passed, 70.896 mW and 0.573% (4.01 mV) of drop at 900 MHz (1.3:
+  70.894 mW, 0.573%).
+
+What was not run on 1.4: the bench at
 ``REGION_ENTRIES`` 48, 64 and 80 and the clear-stall runs outside sign-off
 (the sources are 1.3's files, on which they passed), and a metal-only fix with
 the spares.

@@ -124,6 +124,8 @@ SLVT share                   1.63% (685 of 42,129) 1.59% (685 of 42,957)
 Leakage (TT)                 2.2808 mW             2.2821 mW
 Power (TT, workload)         78.6754 mW            78.6768 mW
 IR drop VDD                  0.637% (4.46 mV)      0.637% (4.46 mV)
+Power and drop at 900 MHz    70.894 mW, 0.573%     70.896 mW, 0.573%
+(1.1's configuration)
 Cell area                    6,704.1 um2           6,804.7 um2
 Wire length                  539,996 um            540,481 um
 Nets rerouted (sign-off)     4 (against 1.2)       138 (against 1.3),
@@ -137,6 +139,9 @@ from coupling to the new tie wires on re-extraction; the stage's own extraction
 read 59.7 ps before and 59.6 ps after. Hold is unchanged at every corner. The
 900 MHz figures are from ``make spares-timing-900`` (sign-off's timing checks of
 ``signoff/btb_eco1.toml`` on the 1.4 layout), where every timing check passed.
+The 900 MHz power and drop are from ``make spares-power-900`` (sign-off's
+``power`` and ``ir`` checks of the same configuration, run at commit 87580bb on
+the same layout; 1.3's from ``make eco2-power-900``).
 The clock report (``make spares-clock-report``) gives 1.3's figures to the
 tenth of a picosecond: insertion 310.7 ps at SS, skew 65.7 ps, port registers
 within 24.5 ps of the mean. Leakage grows by 1.3 uW with the 828 cells.
@@ -202,6 +207,5 @@ The spares are not simulated in a fix: no metal-only ECO has been made with
 them, and the radii rest on the Liberty delay into an M2 wire, not on a routed
 connection. The endpoint counts by slack take one spare stage on a path and
 leave out the growth of the driver's own wire. The GDS comparison trusts the
-tie nets' wiring in the 1.4 DEF, which DRC and LVS judge. Power at 900 MHz was
-not measured again on 1.4, and the bench at ``REGION_ENTRIES`` 48, 64 and 80
+tie nets' wiring in the 1.4 DEF, which DRC and LVS judge. The bench at ``REGION_ENTRIES`` 48, 64 and 80
 was not run again, since 1.4's sources are 1.3's files.

@@ -49,8 +49,8 @@ estimates.
 | SLVT share of cells | 32% | 1.59% (685 of 42,957) | | `make spares-vt-share` |
 | Outline, pins, placement, clock tree, netlist | 1.5:1 at 54%, die 55,931.2 um2; pin sides as specified | release 1.3's, unchanged but for the spares | | sign-off `frozen`, `make spares-check-floorplan-final` |
 | Signal layers | M1 to M7, M8 and M9 power | met; the GDS differs from 1.3's on nothing above M4 | | sign-off `routing`; `make spares-compare` |
-| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | | sign-off `ir` |
-| Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | 1.3's 70.9 mW; not measured on 1.4 | sign-off `power` |
+| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV); 1.3: 0.573% | sign-off `ir`; `make spares-power-900` |
+| Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | 70.9 mW (70.896; 1.3: 70.894) with every 256x128 macro charged 4 mW | sign-off `power`; `make spares-power-900` |
 | Lookup latency, capacity, throughput | 5 cycles, 16,384, 1 a cycle | 5, 16,384, 1,000 per 1,000 cycles | | testbench figures |
 | Bench: released runs, clear-stall runs | every run passes | 12 of 12 on RTL and both netlists; 3 of 3 | 12 of 12 on RTL and both netlists (release run of e9ff18a); 3 of 3 | sign-off `bench`, `gatesim`; `make spares-bench-900` |
 | Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches | | sign-off `mutants`, `coverage` |
@@ -79,7 +79,8 @@ stage is redone when the content of one of its inputs changes.
 | `make spares-handoff`, `make spares-handoff-views` | The 1.4 views and the spare map, and their committed copies in `views/spares/` |
 | `make spares-check`, `make spares-compare` | The spare check (ties, open outputs, each kind's radius) and the GDS comparison with 1.3 against the change list |
 | `make spares-endpoints` | Setup endpoints below each spare kind's delay at its radius, at 1.0 GHz and 900 MHz |
-| `make signoff` | Rebuilds the five levels, runs three sign-offs at a time, then every own check two at a time |
+| `make spares-timing-900`, `make spares-power-900` | Sign-off's timing, and its power and drop checks, of release 1.1's 900 MHz configuration on the 1.4 layout |
+| `make signoff` | Rebuilds the five levels, runs two sign-offs at a time, then every own check two at a time |
 | `make bench-sim`, `make sim-edges` | Every bench run of 1.0, 1.1 and 1.3 in the project's simulator, and its clock-edge test (`make sim-edges-signoff`: the same test in Verilator, a listed miss) |
 | `bash .ci/run` | The landing test (steps and times in doc/release.rst) |
 
@@ -93,7 +94,9 @@ layout (spare check, GDS comparison with 1.3, scan shift with the tied spares
 left out, floorplan and scan targets, clock report, SLVT share, stage report,
 hand-off views, four-state run), and each new check was seen to fail on its
 planted fault; setup at SS is +56.6 ps at 1.0 GHz and +167.6 ps at 900 MHz
-(1.3: +56.7 and +167.7 ps), hold +12.9 ps at FF in both modes; the views and
+(1.3: +56.7 and +167.7 ps), hold +12.9 ps at FF in both modes; at 900 MHz,
+`make spares-power-900` (at commit 87580bb, on the same layout) gives 70.896 mW
+and 0.573% of drop (1.3: 70.894 mW, 0.573%); the views and
 the spare map are committed; the review table holds SP-1 to SP-5.
 
 From a clean clone of commit e9ff18a, `make signoff` rebuilt all five final
@@ -119,7 +122,6 @@ Open (details in doc/release.rst and the integration guide):
 - The margin at 1.0 GHz (+56.6 ps) stops at the `upd_valid` path into the
   queue's input clock gate, which no metal-only fix with a spare gate of the
   slower kinds can serve (implementation plan, section Spare cells).
-- Power and drop at 900 MHz were not measured on 1.4 (1.3's: 70.9 mW, 0.57%).
 - Sign-off runs the bench in Verilator 5.046, which misses an edge of `clk`
   where a process woken by a delay then waits on it (`make sim-edges-signoff`
   fails; the project's simulator passes `make sim-edges`). The released runs

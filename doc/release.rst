@@ -639,74 +639,132 @@ the spares.
 Release runs of 1.4
 ~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` ran from a clean clone of commit e9ff18a with an empty
-``build/`` and an empty ``HOME``, with three sign-offs at a time. It rebuilt
-all five final DEFs to their manifests' md5 sums (1.0 2c6008c7..., 1.1
-f5f7b671..., 1.2 4df42c1f..., 1.3 4020f382..., 1.4 70b75086...) in 15
-minutes. Three sign-offs side by side then ran the machine's 47 GB out of
-memory: the kernel stopped the runs of 1.0, 1.1, 1.2 and 1.3 between 200 and
-560 s in, with no verdict, and ``make signoff`` went on. The run of 1.4, alone
-after them, gave SIGNOFF PASS: 32 passed (record 19 of 19, faults 7 of 7),
-4043 s. ``make signoff`` runs two sign-offs at a time again from commit
-57fbd2f. The sign-offs of 1.0 to 1.3 were not run again at this commit; their
-configurations, sources and layouts are those of the release run of 1.3, and
-their DEFs matched.
+The release bar was run from a clean clone of commit 87580bb, with an empty
+``build/`` and an empty ``HOME``, on the 15 cores and 47 GB of the project's
+machine with nothing else running but the steps named below.
 
-In the same clone, beside it, ``signoff run signoff/btb_spares.toml
---release`` gave SIGNOFF PASS: 32 passed, faults 7 of 7, record 19 of 19.
+======================================================= ==============================================
+Run                                                     Result
+======================================================= ==============================================
+``make signoff`` at 87580bb                             The five final DEFs rebuilt to their
+                                                        manifests' md5 sums (below), with the views,
+                                                        in 14 minutes. SIGNOFF PASS for ``btb`` (31
+                                                        passed, 34 min), ``btb_eco1`` (32 passed,
+                                                        52 min), ``btb_eco2`` (32 passed, 59 min) and
+                                                        ``btb_spares`` (32 passed, faults 7 of 7,
+                                                        58 min), each with record 19 of 19; SIGNOFF
+                                                        OPEN for ``btb_1ghz`` on exactly bench,
+                                                        coverage, mutants and gatesim, its four rows
+                                                        of ``signoff/pending`` (28 passed, 38 min).
+                                                        Own checks: 45 of 45 passed. Summary: 0 of 50
+                                                        failed, 1.2 marked open and not signed off.
+                                                        3 h 36 min in all; largest process 12.2 GB
+``--release`` run of ``signoff/btb_spares.toml``        Stopped by the kernel out of memory after 12
+at 87580bb, in the same clone after it                  minutes, with no verdict, when the landing
+                                                        test's compiles ran beside it (lock, rebuilt,
+                                                        design, size, structure, crossings and frozen
+                                                        had passed); see below
+``make signoff`` at e9ff18a                             The same five DEFs; SIGNOFF PASS for 1.4 and
+                                                        41 own checks passed, but the sign-offs of 1.0
+                                                        to 1.3, three at a time, were stopped by the
+                                                        kernel out of memory (see below). 2 h 39 min
+``--release`` run of ``signoff/btb_spares.toml``        SIGNOFF PASS: 32 passed, faults 7 of 7,
+at e9ff18a                                              record 19 of 19
+======================================================= ==============================================
 
-Of the own checks that ``make signoff`` ran after the sign-offs, two at a
-time, 41 passed, among them every check of 1.4 (``spares-check``,
-``spares-compare``, ``spares-scan-shift``, ``spares-clock-report``,
-``spares-vt-share``, ``spares-check-floorplan-final``, ``spares-check-eco``,
-``spares-handoff-checks``, ``spares-xprop``, ``spares-timing-900``, and
-``spares-bench-900`` with bench 16 of 16 and gatesim 24 of 24 at 1.111 ns),
-and every check of 1.0 to 1.3 but their hand-off checks. Those four failed
-because they compare the hand-off SPEF with the sign-off report that the
-stopped runs never wrote. The summary read "8 of 50 failed"; the whole run
-took 2 h 39 min, and its largest process held 10.4 GB.
+The run at 87580bb rebuilt 2c6008c702cebe428e164222960c28b5 (1.0),
+f5f7b6713c0f402e35849b7db06af0c5 (1.1), 4df42c1f4767175587297026ec337c7f (1.2),
+4020f3826414846221db36bb1dddec20 (1.3) and 70b75086ee5023906fe93e106a335850
+(1.4). Its sign-offs ran two at a time, from 14 to 144 minutes into the run,
+and the own checks two at a time after them for 72 minutes. The longest own
+checks were ``spares-bench-900`` (1,626 s), ``eco2-bench-900`` (1,422 s),
+``bench-configs`` (1,326 s) and ``eco2-bench-configs`` (699 s). The
+summary's lines for the levels:
+
+.. code-block:: text
+
+   pass  sign-off btb: SIGNOFF PASS btb: 31 passed; not applicable: frozen, antenna, levels (2036 s)
+   pass  sign-off btb_eco1: SIGNOFF PASS btb_eco1: 32 passed; not applicable: antenna, levels (3135 s)
+   open  sign-off btb_1ghz: not signed off, open on exactly its 4 rows of signoff/pending, as expected: SIGNOFF OPEN btb_1ghz (not signed off): 28 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels (2293 s)
+   pass  sign-off btb_eco2: SIGNOFF PASS btb_eco2: 32 passed; not applicable: antenna, levels (3565 s)
+   pass  sign-off btb_spares: SIGNOFF PASS btb_spares: 32 passed; not applicable: antenna, levels (3468 s)
+   0 of 50 failed; a level marked open is not signed off
+
+Each level's record check passed (19 of 19), and its printed figures equal
+its rows in ``runs/signoff.csv`` to the digits printed: setup at SS +112.19
+and +112.21 ps (1.0 and 1.1 at 1.111 ns), +56.65, +56.70 and +56.56 ps (1.2,
+1.3 and 1.4 at 1.0 ns), hold +12.94 ps at FF for all five, and power 70.889,
+70.893, 78.676, 78.675 and 78.677 mW.
+
+The ``--release`` run at 87580bb shared the machine with the landing test
+below, whose steps compile the bench beside five sign-offs on sources; the
+kernel stopped it at 19:47 to free memory. A second ``--release`` run, alone in
+the same clone, had not ended when this record was written. The ``--release``
+run at e9ff18a gave SIGNOFF PASS, and between e9ff18a and 87580bb only
+documents (the README, ``doc/``, the run records and ``tools/README.rst``) and
+``flow/signoff_levels.sh`` (how ``make signoff`` schedules its runs) changed,
+none of them read by that run; the sign-off configurations, sources, layouts,
+views and ``runs/signoff.csv`` are the same files.
+
+The earlier run from a clean clone of commit e9ff18a ran three sign-offs at a
+time. It rebuilt the same five DEFs in 15 minutes; three sign-offs side by
+side then ran the machine out of memory, and the kernel stopped the runs of
+1.0, 1.1, 1.2 and 1.3 between 200 and 560 s in, with no verdict. The run of
+1.4, alone after them, gave SIGNOFF PASS (32 passed, 4,043 s). Of the own
+checks, 41 passed, among them every check of 1.4; the hand-off checks of 1.0
+to 1.3 failed because they compare the hand-off SPEF with the sign-off report
+that the stopped runs never wrote ("8 of 50 failed", 2 h 39 min). Commit
+57fbd2f set ``make signoff`` back to two sign-offs at a time, and the run at
+87580bb above is the release bar's run.
 
 Landing test
 ~~~~~~~~~~~~
 
 ``.ci/run`` runs every level's lock, design and bench checks and its early
 sign-off, release 1.0's flow through global placement with its checks, and
-the benches; the first three steps in order and the rest side by side. Release
-1.4 added two steps, its sign-off on sources and its early sign-off with the
-spare plan; each passed alone in the working tree (lock and design in 31 s,
-early sign-off in 98 s), and the whole landing test has not yet been timed
-with them. A
-sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. From a clean clone of
-commit a8ca735 with an empty ``HOME`` (15 cores, with nothing else running),
-19 steps passed in 14 minutes 30 seconds. The earlier run, from commit 6bd01cc
-beside the recorded sign-off run of 1.3, had 18 steps (no bench in the
-project's simulator) and took 14 minutes 44 seconds:
+the benches; the first three steps in order and the rest side by side. A
+sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. Release 1.4 added two
+steps, its sign-off on sources and its early sign-off with the spare plan.
 
-====================================================================== ======= =======
-Step                                                                   a8ca735 6bd01cc
-                                                                       s       s
-====================================================================== ======= =======
-tools present                                                                0       1
-release 1.1 patch through synthesis                                          8       8
-release 1.3 patch through synthesis                                          5       7
-release 1.0 sign-off on sources                                            601     653
-release 1.0 flow through global placement                                   49      48
-release 1.0 scan stitching and detailed placement                           13      10
-release 1.0 equivalence of the placed netlist                               19      20
-release 1.0 early sign-off on the placed layout                            130     142
-release 1.0 floorplan and scan targets                                       1       2
-release 1.0 four-state run after reset                                       1       2
-release 1.1 sign-off on sources                                            583     609
-release 1.1 early sign-off on the synthesized netlist                      115     118
-release 1.2 sign-off on sources                                            560     616
-release 1.2 early sign-off on the synthesized netlist                      113     114
-release 1.3 sign-off on sources                                            578     603
-release 1.3 early sign-off on the synthesized netlist                      115     116
-release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                        557     560
-bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1                856     870
-bench of releases 1.0, 1.1 and 1.3 in the project's simulator, and its      71       -
+From a clean clone of commit e80b4ca (which differs from 87580bb in documents
+only) with an empty ``HOME``, all 21 steps passed in 19 minutes 50 seconds.
+For its first 12 minutes it ran beside the ``--release`` run of 1.4 at seven
+threads, until the kernel stopped that run out of memory, so its steps took
+longer than alone; its own largest process held 3.5 GB. A landing test is
+not to be run beside a whole sign-off on this machine. The project's CI ran the same
+landing test on commit 87580bb in 774 s on its own machine. The earlier runs
+had 19 steps: from commit a8ca735 with nothing else running, 14 minutes 30
+seconds, and from commit 6bd01cc beside the recorded sign-off run of 1.3
+(18 steps, no bench in the project's simulator), 14 minutes 44 seconds:
+
+====================================================================== ======= ======= =======
+Step                                                                   e80b4ca a8ca735 6bd01cc
+                                                                       s       s       s
+====================================================================== ======= ======= =======
+tools present                                                                0       0       1
+release 1.1 patch through synthesis                                         11       8       8
+release 1.3 patch through synthesis                                          8       5       7
+release 1.0 sign-off on sources                                            937     601     653
+release 1.0 flow through global placement                                   68      49      48
+release 1.0 scan stitching and detailed placement                           18      13      10
+release 1.0 equivalence of the placed netlist                               30      19      20
+release 1.0 early sign-off on the placed layout                            220     130     142
+release 1.0 floorplan and scan targets                                       3       1       2
+release 1.0 four-state run after reset                                       2       1       2
+release 1.1 sign-off on sources                                            913     583     609
+release 1.1 early sign-off on the synthesized netlist                      193     115     118
+release 1.2 sign-off on sources                                            914     560     616
+release 1.2 early sign-off on the synthesized netlist                      195     113     114
+release 1.3 sign-off on sources                                            939     578     603
+release 1.3 early sign-off on the synthesized netlist                      193     115     116
+release 1.4 sign-off on sources                                            928       -       -
+release 1.4 early sign-off on the synthesized netlist, and its spare       199       -       -
+plan
+release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                        886     557     560
+bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1               1171     856     870
+bench of releases 1.0, 1.1 and 1.3 in the project's simulator, and its     108      71       -
 clock-edge test
-====================================================================== ======= =======
+====================================================================== ======= ======= =======
 
 
 Figures of releases 1.0 to 1.2

@@ -129,7 +129,7 @@ Power and drop at 900 MHz    70.894 mW, 0.573%     70.896 mW, 0.573%
 Cell area                    6,704.1 um2           6,804.7 um2
 Wire length                  539,996 um            540,481 um
 Nets rerouted (sign-off)     4 (against 1.2)       138 (against 1.3),
-                                                  all new tie nets
+                                                   all new tie nets
 Router markers               0                     0
 ============================ ===================== =====================
 
@@ -199,6 +199,17 @@ Each own check was seen to fail once on a planted fault, by sign-off's faults
 check: a spare input left floating and a group moved in the map (spare check),
 a spare flip-flop's scan enable moved off its tie (floorplan and scan-chain
 checks), and a stray M3 rectangle away from any spare (GDS comparison).
+
+Release runs
+------------
+
+From a clean clone of commit 87580bb with an empty ``build/`` and ``HOME``,
+``make signoff`` rebuilt the 1.4 final DEF to 70b75086ee5023906fe93e106a335850
+with the four earlier ones, gave SIGNOFF PASS for 1.4 (32 passed, faults 7 of
+7, record 19 of 19, 3,468 s) beside the other levels' verdicts, and passed
+every own check of 1.4 among 45 of 45. The release notes, section Release runs
+of 1.4, give the run, its times and the earlier run at e9ff18a that ran out of
+memory.
 
 What was not checked
 --------------------

@@ -52,7 +52,7 @@ estimates.
 | Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV); 1.3: 0.573% | sign-off `ir`; `make spares-power-900` |
 | Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | 70.9 mW (70.896; 1.3: 70.894) with every 256x128 macro charged 4 mW | sign-off `power`; `make spares-power-900` |
 | Lookup latency, capacity, throughput | 5 cycles, 16,384, 1 a cycle | 5, 16,384, 1,000 per 1,000 cycles | | testbench figures |
-| Bench: released runs, clear-stall runs | every run passes | 12 of 12 on RTL and both netlists; 3 of 3 | 12 of 12 on RTL and both netlists (release run of e9ff18a); 3 of 3 | sign-off `bench`, `gatesim`; `make spares-bench-900` |
+| Bench: released runs, clear-stall runs | every run passes | 12 of 12 on RTL and both netlists; 3 of 3 | 12 of 12 on RTL and both netlists (release run of 87580bb); 3 of 3 | sign-off `bench`, `gatesim`; `make spares-bench-900` |
 | Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches | | sign-off `mutants`, `coverage` |
 | Spare-stage goals | cells added 828, removed, resized and moved 0, nets rerouted 138 (the tie nets) | 828, 0, 0, 0, 138 | | sign-off `goals` |
 | Spare cells | every input tied in its group, every output open, every logic cell within each kind's radius | 69 groups, 690 spares and 138 tie cells; worst distance 24.9 um (flip-flop radius 27 um) | | `make spares-check` |
@@ -86,7 +86,7 @@ stage is redone when the content of one of its inputs changes.
 
 ## Status
 
-Closed in release 1.4 (working tree and commits up to e9ff18a):
+Closed in release 1.4 (working tree and commits up to 87580bb):
 `signoff run signoff/btb_spares.toml --record` gives SIGNOFF PASS with its
 frozen table and exact goals (828 cells added, 138 nets rerouted, nothing
 removed, resized or moved) and faults 7 of 7; the own checks pass on the 1.4
@@ -99,24 +99,25 @@ planted fault; setup at SS is +56.6 ps at 1.0 GHz and +167.6 ps at 900 MHz
 and 0.573% of drop (1.3: 70.894 mW, 0.573%); the views and
 the spare map are committed; the review table holds SP-1 to SP-5.
 
-From a clean clone of commit e9ff18a, `make signoff` rebuilt all five final
-DEFs to their manifests' md5 sums, gave SIGNOFF PASS for 1.4 (32 passed,
-record 19 of 19, faults 7 of 7) and passed 41 own checks, among them every
-1.4 check and the released bench at 1.111 ns on the 1.4 netlists
-(`spares-bench-900`). Its sign-offs of 1.0 to 1.3 ran three at a time beside
-1.4's and were stopped by the kernel when the machine ran out of memory, so
-they gave no verdict, and the hand-off checks of 1.0 to 1.3, which read those
-reports, failed with them (8 of 50 failed). `make signoff` runs two at a time
-again from commit 57fbd2f. In the same clone, `signoff run
-signoff/btb_spares.toml --release` gave SIGNOFF PASS (32 passed). Details in
-doc/release.rst, Release runs of 1.4.
+The release bar is met, with 1.4's `--release` verdict from commit e9ff18a
+(below). From a clean clone of commit 87580bb with an empty
+`build/` and `HOME`, `make signoff` rebuilt all five final DEFs to their
+manifests' md5 sums and gave SIGNOFF PASS for 1.0 (31 passed), 1.1, 1.3 and
+1.4 (32 passed each, record 19 of 19, 1.4's faults 7 of 7), and SIGNOFF OPEN
+for 1.2 on exactly its four rows of `signoff/pending`; all 45 own checks
+passed, among them every 1.4 check and the released bench at 1.111 ns on the
+1.4 netlists (`spares-bench-900`). Summary "0 of 50 failed", 3 h 36 min. In
+the same clone, `signoff run signoff/btb_spares.toml --release` was stopped
+out of memory with no verdict when the landing test ran beside it; its run at
+e9ff18a gave SIGNOFF PASS (32 passed), and no input of it changed between
+e9ff18a and 87580bb (documents and the scheduling of `make signoff` only).
+The landing test (`.ci/run`, 21 steps) passed in CI at 87580bb in 774 s, and
+from a clean clone of e80b4ca in 19 min 50 s, beside that `--release` run
+for its first 12 minutes. Details in doc/release.rst, Release runs of 1.4 and
+Landing test.
 
 Open (details in doc/release.rst and the integration guide):
 
-- The release bar's `make signoff` from a clean clone has to be run again with
-  two sign-offs at a time, to show the verdicts of 1.0 to 1.3 at the 1.4
-  release commit (their configurations, sources and layouts are unchanged, and
-  their DEFs matched).
 - Release 1.2 is not signed off (its four rows in `signoff/pending`); 1.3 and
   1.4 replace it.
 - The margin at 1.0 GHz (+56.6 ps) stops at the `upd_valid` path into the

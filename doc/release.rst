@@ -664,6 +664,9 @@ at 87580bb, in the same clone after it                  minutes, with no verdict
                                                         test's compiles ran beside it (lock, rebuilt,
                                                         design, size, structure, crossings and frozen
                                                         had passed); see below
+``--release`` run of ``signoff/btb_spares.toml``        SIGNOFF PASS: 32 passed (antenna and levels
+at 87580bb, again, alone in the same clone              not applicable), faults 7 of 7, record 19 of
+                                                        19; 40 min at twelve threads
 ``make signoff`` at e9ff18a                             The same five DEFs; SIGNOFF PASS for 1.4 and
                                                         41 own checks passed, but the sign-offs of 1.0
                                                         to 1.3, three at a time, were stopped by the
@@ -698,13 +701,8 @@ and +112.21 ps (1.0 and 1.1 at 1.111 ns), +56.65, +56.70 and +56.56 ps (1.2,
 
 The ``--release`` run at 87580bb shared the machine with the landing test
 below, whose steps compile the bench beside five sign-offs on sources; the
-kernel stopped it at 19:47 to free memory. A second ``--release`` run, alone in
-the same clone, had not ended when this record was written. The ``--release``
-run at e9ff18a gave SIGNOFF PASS, and between e9ff18a and 87580bb only
-documents (the README, ``doc/``, the run records and ``tools/README.rst``) and
-``flow/signoff_levels.sh`` (how ``make signoff`` schedules its runs) changed,
-none of them read by that run; the sign-off configurations, sources, layouts,
-views and ``runs/signoff.csv`` are the same files.
+kernel stopped it at 19:47 to free memory. Run again alone in the same clone,
+it gave SIGNOFF PASS.
 
 The earlier run from a clean clone of commit e9ff18a ran three sign-offs at a
 time. It rebuilt the same five DEFs in 15 minutes; three sign-offs side by

@@ -99,18 +99,16 @@ planted fault; setup at SS is +56.6 ps at 1.0 GHz and +167.6 ps at 900 MHz
 and 0.573% of drop (1.3: 70.894 mW, 0.573%); the views and
 the spare map are committed; the review table holds SP-1 to SP-5.
 
-The release bar is met, with 1.4's `--release` verdict from commit e9ff18a
-(below). From a clean clone of commit 87580bb with an empty
+The release bar is met. From a clean clone of commit 87580bb with an empty
 `build/` and `HOME`, `make signoff` rebuilt all five final DEFs to their
 manifests' md5 sums and gave SIGNOFF PASS for 1.0 (31 passed), 1.1, 1.3 and
 1.4 (32 passed each, record 19 of 19, 1.4's faults 7 of 7), and SIGNOFF OPEN
 for 1.2 on exactly its four rows of `signoff/pending`; all 45 own checks
 passed, among them every 1.4 check and the released bench at 1.111 ns on the
 1.4 netlists (`spares-bench-900`). Summary "0 of 50 failed", 3 h 36 min. In
-the same clone, `signoff run signoff/btb_spares.toml --release` was stopped
-out of memory with no verdict when the landing test ran beside it; its run at
-e9ff18a gave SIGNOFF PASS (32 passed), and no input of it changed between
-e9ff18a and 87580bb (documents and the scheduling of `make signoff` only).
+the same clone, `signoff run signoff/btb_spares.toml --release` gave SIGNOFF
+PASS (32 passed, faults 7 of 7, record 19 of 19), run alone after a first
+attempt beside the landing test ran out of memory.
 The landing test (`.ci/run`, 21 steps) passed in CI at 87580bb in 774 s, and
 from a clean clone of e80b4ca in 19 min 50 s, beside that `--release` run
 for its first 12 minutes. Details in doc/release.rst, Release runs of 1.4 and

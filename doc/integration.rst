@@ -264,8 +264,9 @@ count cycles.
 
 A request is answered with an error while the core is in reset or clearing,
 and for an address outside the Jararaca-BTB ring register map or a write to a
-read-only register. A write of 1 to ``CONTROL.CLEAR`` is answered with success
-before the clear starts, and both ready outputs are then 0 until it ends.
+read-only register. A write of 1 to ``CONTROL.CLEAR`` starts the clear before its
+success response leaves the block, and both ready outputs are then 0 until it
+ends.
 
 Release 1.1 adds the register ``DISABLE`` (0x0A) for debug. ``PREDICTION`` makes
 every prediction a miss while lookups keep their timing, and ``LEARNING`` makes

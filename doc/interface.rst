@@ -113,8 +113,8 @@ prediction to which ``DISABLE.PREDICTION`` applies (see `Disable`_).
 
 * during a core reset and the array clear that follows it, and during a clear
   requested over the ring (see `Clear`_);
-* one cycle after an update has waited 16 cycles for its bank (see
-  `Bank sharing`_).
+* one cycle after an update or a reclaim walk step has waited 16 cycles for
+  its bank (see `Bank sharing`_).
 
 With no update waiting on the bank of the lookup stream, the block accepts one
 lookup in every cycle. Lookups never change the table or the replacement state.
@@ -123,11 +123,14 @@ Update
 ------
 
 Resolved branches are accepted into a 16-entry queue and processed one at a
-time, in the order accepted. ``upd_ready`` is 0 while the queue cannot take
-another branch, during a core reset and the clear that follows it, and during
-a clear requested over the ring. A branch accepted while ``upd_ready`` is 1 is
-never lost except by a reset or a clear (see `Clear`_), or while learning is
-turned off (see `Disable`_).
+time, in the order accepted. The queue holds 16 branches besides the one in
+process, which leaves the queue when its processing starts, so 17 are accepted
+while the update path waits for a bank. A clear discards and counts the branch
+in process unless its read has been done. ``upd_ready`` is 0 while the queue
+cannot take another branch, during a core reset and the clear that follows it,
+and during a clear requested over the ring. A branch accepted while
+``upd_ready`` is 1 is never lost except by a reset or a clear (see `Clear`_), or
+while learning is turned off (see `Disable`_).
 
 Processing a branch compares its set, tag and slot (from ``upd_pc``) with the
 eight ways of its set. The branch hits when a valid way holds the same tag and
@@ -179,9 +182,10 @@ An entry with count 0 is free, and its value has no meaning.
 When a branch is processed, its target's region value is searched among the
 entries with a nonzero count that are not being reclaimed. A match is used.
 Otherwise a free entry receives the value. Which free entry is chosen is not
-visible at the ports, except through the ring's region read-back. The
-implementation takes the lowest-numbered free entry whose count has been 0 for
-at least four cycles, so that a lookup that read a way pointing to the old
+visible at the ports, except through the ring's region read-back. A branch takes
+the lowest-numbered entry that is free once every earlier branch and walk step
+has written its counts. An entry gets its new value no sooner than four cycles
+after its count reached 0, so that a lookup that read a way pointing to the old
 value still assembles the old target.
 
 Counts change in the cycle after the way is written. Overwriting a way
@@ -194,13 +198,15 @@ Region reclaim
 ~~~~~~~~~~~~~~
 
 A failed allocation starts a reclaim when none is running. The region to reclaim
-is chosen by a rotating pointer: the first entry with a nonzero count at or after
-the entry following the last one reclaimed (entry 0 after a reset or clear). From
-then on that entry no longer matches in the search, and the block walks the
-sets in bank cycles that lookups and updates leave free, invalidating every way
-that points to the entry, until its count is 0. The reclaim then ends and
-``RECLAIMS`` is incremented. One reclaim runs at a time. ``STATUS`` shows whether
-a reclaim runs and which entry it reclaims.
+is chosen by a rotating pointer: the first entry with a nonzero count at or
+after the entry following the last one reclaimed (the search starts at entry 0
+after a reset or clear). The entry is chosen from the counts before the failing
+branch's own write, so a taken hit whose way held the entry's last reference
+ends that reclaim at once. From then on that entry no longer matches in the
+search, and the block walks the sets in bank cycles that lookups and updates
+leave free, invalidating every way that points to the entry, until its count is
+0. The reclaim then ends and ``RECLAIMS`` is incremented. One reclaim runs at a
+time. ``STATUS`` shows whether a reclaim runs and which entry it reclaims.
 
 The walk and the updates never interleave on one set: each step of the walk
 reads a set and writes it back before the next branch is processed, and no walk
@@ -214,12 +220,15 @@ Bank sharing
 
 Each bank can do one access a cycle. A lookup owns the bank of its set in the
 cycle after it is accepted. Processing a branch reads its bank and later writes
-it, each in a cycle that no lookup uses. An update that has waited 16 cycles for
-a free cycle of its bank clears ``fetch_ready`` for one cycle, which leaves the
-bank free two cycles later. The stalls are counted in ``LOOKUP_STALLS``, except
-those that fall in a clear requested over the ring. A stall pulse in such a
-clear still clears ``fetch_ready`` and frees the bank, but is not counted (see
-`Clear`_).
+it, each in a cycle that no lookup uses. An update or a reclaim walk step that
+has waited 16 cycles for a free cycle of its bank clears ``fetch_ready`` for one
+cycle, which leaves the bank free two cycles later. With lookups on its bank in
+every cycle, a branch accepted at the edge that ends cycle ``n`` into an idle
+update path holds ``fetch_ready`` at 0 in cycle ``n + 20`` for its read and, if
+it writes, in cycle ``n + 42`` for its write. The stalls are counted in
+``LOOKUP_STALLS``, except those that fall in a clear requested over the ring.
+A stall pulse in such a clear still clears ``fetch_ready`` and frees the bank,
+but is not counted (see `Clear`_).
 
 Requests on one resource
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,25 +251,25 @@ Ring request during core reset  Answered with an error (see `Configuration ring`
 =============================== =====================================================
 
 An update becomes visible to lookups no sooner than three cycles after it is
-accepted. With the queue empty and no lookup on its bank, it becomes visible
-within 12 cycles of being accepted. A lookup's result is fixed in the cycle
-after it is accepted, so a later update never changes a prediction already in
-flight.
+accepted. With the update path idle (``STATUS.IDLE``) and no lookup on its bank,
+it becomes visible within 12 cycles of being accepted. A lookup's result is
+fixed in the cycle after it is accepted, so a later update never changes a
+prediction already in flight.
 
-The testbench checks each prediction against the versions of its set that
-these rules allow, and nothing looser: the version after every update accepted
-three or more cycles before the lookup, back to the oldest version not ruled
-out, where a version is ruled out when its set was seen newer by an earlier
-lookup, when an update that replaced it was accepted with the queue empty and
-12 cycles passed with no lookup on its bank, when it was replaced by an update
-that the ring showed processed, or when a lookup accepted earlier showed an
-update at or after the one that replaced it visible (updates are processed in
-order, so one shown visible shows all before it). Where the window holds one
-version the prediction is exact. What the specification leaves free, and the
-check with it, is the cycle in which an update becomes visible between these
-bounds: three to 12 cycles after acceptance with the queue empty, and with no
-stated bound when branches queue up or lookups hold the bank, beyond one stall
-cycle for every 16 cycles that an update waits.
+The testbench checks each prediction against the versions of its set that these
+rules allow, and nothing looser: the version after every update accepted three
+or more cycles before the lookup, back to the oldest version not ruled out,
+where a version is ruled out when its set was seen newer by an earlier lookup,
+when an update that replaced it was accepted with the update path idle and 12
+cycles passed with no lookup on its bank, when it was replaced by an update that
+the ring showed processed, or when a lookup accepted earlier showed an update at
+or after the one that replaced it visible (updates are processed in order, so
+one shown visible shows all before it). Where the window holds one version the
+prediction is exact. What the specification leaves free, and the check with it,
+is the cycle in which an update becomes visible between these bounds: three to
+12 cycles after acceptance with the update path idle, and with no stated bound
+when branches queue up or lookups hold the bank, beyond one stall cycle for
+every 16 cycles that an update waits.
 
 With ``DISABLE`` in use, a branch dropped by ``LEARNING`` is no update: it makes
 no version and rules none out. A prediction to which ``PREDICTION`` applies is
@@ -329,7 +338,8 @@ writes zeros to every row of every memory, which takes 256 cycles.
 During a clear both ready outputs are 0 and the block is busy to the ring. A
 clear requested over the ring:
 
-1. starts once the ring write that requested it has been answered;
+1. starts at a rising edge of ``clk`` after the ring write that requested it
+   has arrived and before its response leaves on ``ring_out``;
 2. sets ``upd_ready`` to 0, and ``fetch_ready`` to 0 one cycle later;
 3. completes the write of the branch being processed, if its read has been
    done, and abandons a running reclaim;
@@ -337,22 +347,26 @@ clear requested over the ring:
    ``UPDATES_DISCARDED``;
 5. waits until every accepted lookup has been answered;
 6. writes the memories, then sets both ready outputs to 1 in the same cycle.
+   Both ready outputs rise in the 258th cycle after a core reset ends, and 259
+   to 263 cycles after a ring clear's first cycle, as the lookups in flight
+   allow.
 
 Every lookup accepted before the clear is answered from the table as it was
 before the clear. No lookup accepted after the clear hits until a new branch is
 installed.
 
 A clear requested over the ring starts at the ports in the cycle in which
-``upd_ready`` falls for it, and ``fetch_ready`` is 0 for the clear from the
-next cycle until the clear ends. With a full queue ``upd_ready`` is already 0,
-and the clear's first cycle is the one before ``fetch_ready`` is 0 for the
-clear. The update path can still cause a stall in the clear's first cycles,
-while lookups accepted before the clear hold the bank it waits for. The stall
-keeps its effect on the bank, and a stall in the first cycle makes
-``fetch_ready`` fall there, together with ``upd_ready``. No stall is counted in
-``LOOKUP_STALLS`` from the clear's first cycle until the clear ends, whether or
-not a stall pulse falls in those cycles. A stall in the cycle before the first
-is counted.
+``upd_ready`` falls for it, and ``fetch_ready`` is 0 for the clear from the next
+cycle until the clear ends. With a full queue ``upd_ready`` is already 0, and
+the clear's first cycle is the one before ``fetch_ready`` is 0 for the clear.
+With a full queue, a stall pulse in the clear's first cycle makes
+``fetch_ready`` fall in that cycle. The update path can still cause a stall in
+the clear's first cycles, while lookups accepted before the clear hold the bank
+it waits for. The stall keeps its effect on the bank, and a stall in the first
+cycle makes ``fetch_ready`` fall there, together with ``upd_ready``. No stall is
+counted in ``LOOKUP_STALLS`` from the clear's first cycle until the clear ends,
+whether or not a stall pulse falls in those cycles. A stall in the cycle before
+the first is counted.
 
 Releases 1.0 to 1.2 count a stall pulse that falls in the clear's first cycles
 (an erratum, described in the Jararaca-BTB integration guide), and release 1.3
@@ -362,9 +376,11 @@ Resets
 ------
 
 Each reset is asynchronous at its port and is synchronized in its own clock
-domain by two flip-flops, so it takes effect at the second rising edge of its
-clock after it is asserted and ends at the second rising edge after it is
-released.
+domain by two flip-flops. The synchronized reset is applied in the cycles from
+the second rising edge after the port is asserted to the second after it is
+released. Registers take their reset values at the edges that end those cycles,
+no prediction is driven after the first of them, and a ring packet sampled at
+one of them is lost.
 
 ========================== ======================================================
 Reset                      Effect
@@ -500,16 +516,18 @@ Node behaviour
 ~~~~~~~~~~~~~~
 
 A packet is a request for this node when bit 47 is 0 and bits 46 to 41 equal
-``RING_NODE_ID``. The node takes such a request off the ring. Every other
-packet is passed on unchanged one ``ring_clk`` cycle after it arrives.
+``RING_NODE_ID``. The node takes such a request off the ring. Every other packet
+is passed on unchanged one ``ring_clk`` cycle after it arrives.
 
 The node hands the request to the core over a four-phase handshake and answers
 it on ``ring_out`` with a response of its own node number. A request is answered
 with an error, without reaching the registers, when the core is in reset or
-clearing. A request that the core has not acknowledged when a core reset begins
-is answered with an error too. A request to an address that is not in the
-register map, or a write to a read-only register, is answered with an error and
-changes nothing.
+clearing. A request that arrives less than 3 ring cycles plus 4 core cycles
+after ``rst_n`` falls or a clear's first cycle, or less than 4 ring cycles plus
+6 core cycles after the reset or clear ends, can be answered either way. A
+request that the core has not acknowledged when a core reset begins is answered
+with an error too. A request to an address that is not in the register map, or a
+write to a read-only register, is answered with an error and changes nothing.
 
 A response is sent in a cycle in which no packet is being passed on, and waits
 otherwise. ``ring_out_data`` is 0 in every cycle in which ``ring_out_valid`` is
@@ -522,13 +540,15 @@ breaks the ring's rule, and it is dropped and gets no response.
 
 A request whose acknowledge reaches the node in the same ``ring_clk`` cycle as
 the core's busy indication is answered with its result, because the core
-performed it. A ring reset that withdraws a request while the core is
-performing it ends the handshake without a response, and the access (a clear
-among them) still takes effect.
+performed it. A ring reset that withdraws a request while the core is performing
+it ends the handshake without a response, and the access (a clear among them)
+still takes effect, and such a clear starts within two ring cycles after the
+ring reset takes effect.
 
-A write of 1 to ``CONTROL.CLEAR`` is answered with success before the core
-starts the clear and shows itself busy, so a clear is never answered with an
-error unless a core reset intervenes.
+The core performs a write of 1 to ``CONTROL.CLEAR`` before it starts the clear
+and shows itself busy, so the write is answered with success, after the clear
+has started, and a clear is never answered with an error unless a core reset
+intervenes.
 
 A read answered with success returns the register's value at one instant
 between the request's arrival and its response. The latency of a request is

@@ -12,9 +12,9 @@ Counters are 16 bits wide, count up from 0 after a core reset, saturate at
 Register summary
 ----------------
 
-============ ======================== ====== ===========================================
+============ ======================== ====== ========================================================
 Address      Name                     Access Content
-============ ======================== ====== ===========================================
+============ ======================== ====== ========================================================
 0x00         ``ID``                   R      Identification and sizes
 0x01         ``CONTROL``              W      Clear request
 0x02         ``STATUS``               R      Update path and reclaim state
@@ -24,11 +24,11 @@ Address      Name                     Access Content
 0x06         ``UPDATES_DISCARDED``    R      Queued branches discarded by clears
 0x07         ``RECLAIMS``             R      Region reclaims completed
 0x08         ``UPDATES_APPLIED``      R      Branches processed
-0x09         ``LOOKUP_STALLS``        R      Cycles in which an update held off lookups
+0x09         ``LOOKUP_STALLS``        R      Cycles in which an update or a walk step held off lookups
 0x0A         ``DISABLE``              RW     Prediction and learning off (release 1.1)
 0x40 + i     ``REGION_VALUE[i]``      R      Region entry i, target bits 45 to 14
 0x90 + i     ``REGION_STATE[i]``      R      Region entry i, count and upper bits
-============ ======================== ====== ===========================================
+============ ======================== ====== ========================================================
 
 ``i`` runs from 0 to ``REGION_ENTRIES - 1``. Every other address is unmapped.
 A request to an unmapped address, a write to a read-only register and a read
@@ -58,7 +58,8 @@ Bits    Field             Value
 ======= ================= ===============================================
 Bits    Field             Meaning
 ======= ================= ===============================================
-0       ``CLEAR``         Writing 1 starts a clear after the response
+0       ``CLEAR``         Writing 1 starts a clear before the response
+                          leaves
 ======= ================= ===============================================
 
 A write with ``CLEAR`` at 0 is answered with success and does nothing.
@@ -70,7 +71,8 @@ Bits    Field             Meaning
 ======= ================= ===============================================
 0       ``IDLE``          Queue empty, no branch in process, no reclaim
 1       ``RECLAIM``       A reclaim is running
-14:8    ``RECLAIM_ENTRY`` Region entry being reclaimed, or last reclaimed
+14:8    ``RECLAIM_ENTRY`` Region entry being reclaimed, or last
+                          reclaimed; 0 after a reset or clear
 20:16   ``QUEUED``        Branches in the queue, 0 to 16
 ======= ================= ===============================================
 

@@ -79,6 +79,7 @@ endif
 -include grade/grade.mk
 -include eco2/eco2.mk
 -include spares/spares.mk
+-include eco3/eco3.mk
 
 # placed netlist and its equivalence with the RTL
 placed_dir := build/$(top)/place
@@ -97,10 +98,10 @@ check-floorplan: $(placed_dir)/$(top).def
 	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
 
 # README picture of the routed layout
-# the current release's layout: release 1.4
+# the current release's layout: release 1.5
 .PHONY: layout-picture
-layout-picture: spares flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/spares/final/$(top).def PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
+layout-picture: eco3 flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/eco3/final/$(top).def PICTURE=doc/layout.png PICTURE_ROUTING=1 PICTURE_RESOLUTION=0.4 \
 	  $(LAYOUT_VIEW_RUN) flow/picture.tcl
 
 # four-state run after reset
@@ -136,8 +137,10 @@ check-floorplan-final: $(final_dir)/$(top).def
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs
 
-signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff spares-handoff
+signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff spares-handoff eco3-handoff
 	bash flow/signoff_levels.sh $(signoff_checks) $(addprefix eco1-,$(eco1_checks)) eco1-xprop \
 	  $(addprefix 1ghz-,$(grade_checks)) 1ghz-xprop $(addprefix eco2-,$(eco2_checks)) eco2-xprop \
 	  eco2-bench-configs eco2-bench-900 eco2-clear-bench eco2-timing-900 \
-	  $(addprefix spares-,$(spares_checks)) spares-xprop spares-check spares-compare spares-bench-900 spares-timing-900
+	  $(addprefix spares-,$(spares_checks)) spares-xprop spares-check spares-compare spares-bench-900 spares-timing-900 \
+	  $(addprefix eco3-,$(filter-out clock-report,$(eco3_checks))) eco3-clock-report-pending eco3-xprop \
+	  eco3-bench-configs eco3-bench-900 eco3-reclaim-bench eco3-timing-900 eco3-check-spares eco3-metal-only

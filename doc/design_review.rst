@@ -11,7 +11,9 @@ specification, which gave ECO-1 to ECO-6. The plan of the 1.0 GHz speed grade
 (release 1.2) and release 1.3's change, which keeps a stall pulse in a clear
 requested over the ring out of ``LOOKUP_STALLS``, were reviewed in the same way
 and gave SG-1 to SG-5 and ES-1 to ES-4. The spare-cell plan of release 1.4 gave
-SP-1 to SP-5. The last column names the test or run
+SP-1 to SP-5. Two faults of release 1.4, found by a directed case at the ports
+and by reading the clock report against the statement of work rather than by
+a review, gave RW-1 and CK-1. The last column names the test or run
 that covers each fault.
 
 ================ ======== ============================================= ============================================= =============================================
@@ -148,4 +150,17 @@ SP-5             medium   Fill is placed again around every spare, so   The GDS 
                           spare footprints fails on a correct layout.   gaps that received a spare, metal only on the
                                                                         tie nets and inside spare footprints, and
                                                                         fill changes bounded to those gaps.
+RW-1             high     With every region entry in use, a taken miss  A walk step takes its turn after each branch  The ``reclaim_stream`` run of release 1.5's
+                          into a new region starts a reclaim, and a     whenever a reclaim runs (release 1.5), and    bench at REGION_ENTRIES 80 and 48, 1.111 ns
+                          stream of one branch every 5 or 6 cycles      the interface specification bounds a          and 1.0 ns, and the two sign-off faults of
+                          keeps a branch queued at every idle cycle of  reclaim's length by its walk steps, the       the 1.5 level
+                          the update path. The walk, which waited for   branches between them and the bank waits.
+                          an empty queue or a full one, makes no step,
+                          so the reclaim of DR-1 never ends and the
+                          block learns no new region while the stream
+                          lasts.
+CK-1             medium   The own clock report left the 17 memory clock The report counts every sink of ``clk``, the  The own clock report of every level, its
+                          pins out of insertion and skew, so the 80 ps  memories' clock pins included, and fails      pending rows, and ``make
+                          skew target was met over registers only;      over 80 ps unless ``signoff/pending`` lists   eco3-clock-report-pending``
+                          over every sink it is 111.0 ps at SS.         the miss under its own key with its figure.
 ================ ======== ============================================= ============================================= =============================================

@@ -8,7 +8,7 @@ file mkdir $report_dir
 if {![info exists ::env(CLOCK_SCENE)]} {
   proc finish_session {log channel} {
     global rows memory_rows delayed_rows failed
-    if {[catch {close $channel}]} {
+    if {$channel ne "" && [catch {close $channel}]} {
       puts "clock report: session failed, see $log"
       set failed 1
     }
@@ -33,11 +33,14 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   }
 
   # sessions, a few at a time
+  # CLOCK_REPORT_REJUDGE=1 runs no session and judges the logs of the last run
+  # again, so that the verdict can be tried on another pending list.
   set rows {}
   set memory_rows {}
   set delayed_rows {}
   set failed 0
   set jobs [setting CLOCK_REPORT_JOBS 3]
+  set rejudge [setting CLOCK_REPORT_REJUDGE 0]
   set running {}
   foreach mode $clock_report_modes {
     foreach corner $clock_report_corners {
@@ -46,30 +49,94 @@ if {![info exists ::env(CLOCK_SCENE)]} {
         finish_session $log $channel
       }
       set log [file join $report_dir $mode.$corner.log]
+      if {$rejudge} {
+        if {![file exists $log]} {
+          puts "clock report: no log $log to judge again"
+          set failed 1
+          continue
+        }
+        lappend running $log ""
+        continue
+      }
       set ::env(CLOCK_SCENE) "$mode $corner"
       lappend running $log [open "|[list [info nameofexecutable] -exit -no_splash [info script]] >& $log" w]
     }
   }
-  unset ::env(CLOCK_SCENE)
+  catch {unset ::env(CLOCK_SCENE)}
   foreach {log channel} $running {
     finish_session $log $channel
   }
 
+  # A skew over the limit passes only where the pending list has a row under
+  # the check's own key, the level's make target and skew (for example
+  # eco3-clock-report:skew), that gives the worst figure of the run in ps, to
+  # 0.1 ps, in its reason.
+  set key [setting CLOCK_REPORT_KEY ""]
+  set pending_file [setting CLOCK_REPORT_PENDING signoff/pending]
+  set listed_skew ""
+  if {$key eq ""} {
+    puts "clock report: CLOCK_REPORT_KEY names no key"
+    set failed 1
+  } elseif {![file exists $pending_file]} {
+    puts "clock report: no pending list $pending_file"
+    set failed 1
+  } else {
+    set file [open $pending_file]
+    foreach line [split [read $file] \n] {
+      set line [string trim $line]
+      if {[lindex [split $line] 0] eq $key} {
+        set listed_skew [string trim [string range $line [string length $key] end]]
+      }
+    }
+    close $file
+  }
+
+  # the worst skew over the limit, and whether the pending list names it
+  set worst_skew ""
+  foreach row $rows {
+    set skew [lindex $row 10]
+    if {[string is double -strict $skew] && $skew > $skew_limit && ($worst_skew eq "" || $skew > $worst_skew)} {
+      set worst_skew $skew
+    }
+  }
+  set skew_listed 0
+  if {$worst_skew ne "" && $listed_skew ne ""} {
+    set figure [format %.1f $worst_skew]
+    if {[regexp "(^|\[^0-9.\])[string map {. \\.} $figure] ps" $listed_skew]} {
+      set skew_listed 1
+    } else {
+      puts "clock report: the pending row $key does not give this run's worst skew, $figure ps"
+    }
+  } elseif {$worst_skew eq "" && $listed_skew ne ""} {
+    puts "clock report: the pending row $key lists a skew miss that this run does not have"
+    set failed 1
+  }
+
+  # Every sink of a clock counts: its registers, the held words among them, and
+  # the memories' clock pins. The register-only figures are given beside them.
   set table [open [file join $report_dir clocks.txt] w]
-  set header [format "%-6s %-3s %-9s %9s %10s %8s %9s %11s  %s" mode corner clock registers insertion skew "port regs" "port offset" verdict]
+  set header [format "%-6s %-3s %-9s %9s %10s %8s %9s %11s %6s %10s %8s  %s" mode corner clock registers insertion skew \
+    "port regs" "port offset" sinks "insertion" "skew" verdict]
   foreach channel [list stdout $table] {
+    puts $channel [format "%-6s %-3s %-9s %9s %10s %8s %9s %11s %6s %10s %8s" "" "" "" "" "registers" "" "" "" "" "all sinks" ""]
     puts $channel $header
   }
   foreach row $rows {
-    lassign $row mode corner clock count insertion skew port_count port_offset unclocked
+    lassign $row mode corner clock count register_insertion register_skew port_count port_offset unclocked \
+      insertion skew sinks
     set over {}
     if {$unclocked > 0} {
       lappend over "$unclocked registers unclocked"
     }
+    if {![string is double -strict $skew] || ![string is double -strict $insertion]} {
+      lappend over "sinks unclocked"
+      set skew 0.0
+      set insertion 0.0
+    }
     if {$insertion > $insertion_limit} {
       lappend over insertion
     }
-    if {$skew > $skew_limit} {
+    if {$skew > $skew_limit && !$skew_listed} {
       lappend over skew
     }
     if {$port_count == 0} {
@@ -80,18 +147,24 @@ if {![info exists ::env(CLOCK_SCENE)]} {
     if {[llength $over] > 0} {
       set failed 1
       set verdict "over: [join $over {, }]"
+    } elseif {$skew > $skew_limit} {
+      set verdict "skew over the limit, listed in $pending_file"
     } else {
       set verdict ok
     }
-    set line [format "%-6s %-6s %-9s %9d %10.1f %8.1f %9d %11s  %s" $mode $corner $clock $count $insertion $skew \
-      $port_count [expr {$port_count > 0 ? [format %.1f $port_offset] : "-"}] $verdict]
+    set line [format "%-6s %-6s %-9s %9d %10.1f %8.1f %9d %11s %6d %10.1f %8.1f  %s" $mode $corner $clock $count \
+      $register_insertion $register_skew $port_count [expr {$port_count > 0 ? [format %.1f $port_offset] : "-"}] \
+      $sinks $insertion $skew $verdict]
     foreach channel [list stdout $table] {
       puts $channel $line
     }
   }
   foreach channel [list stdout $table] {
-    puts $channel [format "limits: insertion %d ps, skew %d ps, port registers within %d ps of the mean" \
+    puts $channel [format "limits: insertion %d ps and skew %d ps over all sinks, port registers within %d ps of the mean" \
       $insertion_limit $skew_limit $port_register_window]
+    if {$listed_skew ne ""} {
+      puts $channel "pending $key $listed_skew"
+    }
   }
   foreach row $delayed_rows {
     lassign $row mode corner clock count low high
@@ -237,6 +310,13 @@ while {[llength $nets] > 0} {
   }
 }
 
+set memory_cells {}
+foreach master $macro_masters {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    lappend memory_cells $cell
+  }
+}
+
 set listing [open [file join $report_dir port_registers.$mode.$corner.txt] w]
 set means {}
 foreach clock {clk ring_clk} {
@@ -283,7 +363,28 @@ foreach clock {clk ring_clk} {
       }
     }
   }
-  puts "clock_figures $mode $corner $clock [llength $values] $insertion $skew $port_count $port_offset $unclocked"
+  # every sink: the registers and, of clk, the memories' clock pins
+  set sinks $values
+  set memory_unclocked 0
+  foreach cell $memory_cells {
+    set pin [get_pins -of_objects $cell -filter "name == clk"]
+    if {$clock ni [lmap c [get_property $pin clocks] {get_name $c}]} {
+      continue
+    }
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      incr memory_unclocked
+    } else {
+      lappend sinks $arrival
+    }
+  }
+  set all_insertion [tcl::mathfunc::max {*}$sinks]
+  set all_skew [expr {$all_insertion - [tcl::mathfunc::min {*}$sinks]}]
+  if {$memory_unclocked > 0} {
+    set all_insertion unclocked
+    set all_skew unclocked
+  }
+  puts "clock_figures $mode $corner $clock [llength $values] $insertion $skew $port_count $port_offset $unclocked $all_insertion $all_skew [llength $sinks]"
   puts [format "%s: mean %.1f ps, worst port register %s" $clock $mean $worst]
 }
 dict for {name entry} $port_gates {
@@ -299,8 +400,8 @@ dict for {name entry} $port_gates {
 close $listing
 
 # memory clock pins
-# The memories hang above the leaf level on purpose, so their early arrival is
-# reported against the register mean and not judged by the skew limit.
+# The memories hang above the leaf level on purpose; their arrival is listed
+# against the register mean, and counts in the skew of clk above.
 foreach master $macro_masters {
   foreach cell [get_cells -filter "ref_name == $master" *] {
     set pin [get_pins -of_objects $cell -filter "name == clk"]

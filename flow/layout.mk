@@ -86,9 +86,23 @@ $(LAYOUT_DIR)/final/btb.gds: flow/gds.py $(LAYOUT_DIR)/final/btb.def
 final: $(LAYOUT_DIR)/final/btb.odb $(LAYOUT_DIR)/final/btb.gds
 
 # clock latency, skew and port registers at every mode and corner
+# A level's skew miss, if any, is listed in signoff/pending under the key of
+# its make target, clock-report:skew for release 1.0 and PREFIX-clock-report:skew
+# for the level of sign-off configuration btb_PREFIX; clock-report-judge judges
+# the last run's logs again against CLOCK_REPORT_PENDING.
+CLOCK_REPORT_PENDING ?= signoff/pending
+clock_report_level = $(patsubst btb_%,%,$(filter-out btb,$(notdir $(HANDOFF_SIGNOFF))))
+clock_report_key = $(if $(clock_report_level),$(clock_report_level)-)clock-report:skew
+clock_report_env = CLOCK_REPORT_KEY=$(clock_report_key) CLOCK_REPORT_PENDING=$(CLOCK_REPORT_PENDING)
+
 clock-report: $(LAYOUT_DIR)/final/btb.def
 	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no timer for the clock report" >&2; exit 1; }
-	$(LAYOUT_ENV) $(LAYOUT_VIEW_RUN) -no_splash flow/clock_report.tcl
+	$(LAYOUT_ENV) $(clock_report_env) $(LAYOUT_VIEW_RUN) -no_splash flow/clock_report.tcl
+
+.PHONY: clock-report-judge
+clock-report-judge:
+	@test -n "$(LAYOUT_VIEW_RUN)" || { echo "LAYOUT_VIEW_RUN names no timer for the clock report" >&2; exit 1; }
+	$(LAYOUT_ENV) $(clock_report_env) CLOCK_REPORT_REJUDGE=1 $(LAYOUT_VIEW_RUN) -no_splash flow/clock_report.tcl
 
 # timing and cell counts of the final layout
 .PHONY: final-report

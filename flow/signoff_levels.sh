@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-levels=(btb btb_eco1 btb_1ghz btb_eco2 btb_spares)
+levels=(btb btb_eco1 btb_1ghz btb_eco2 btb_spares btb_eco3)
 jobs=${SIGNOFF_JOBS:-7}
 
 # A whole sign-off run of this block holds up to 9 GB in its own process, and

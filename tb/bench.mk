@@ -31,9 +31,9 @@ bench-configs-one-design:
 	echo "bench-configs: $$failed of $(words $(bench_configs)) values failed"; \
 	[ $$failed -eq 0 ]
 
-# make bench-sim: the bench of releases 1.0, 1.1 and 1.3 in the project's
+# make bench-sim: the bench of releases 1.0, 1.1, 1.3 and 1.5 in the project's
 # simulator, white-box and plain, at each release's periods, with 1.3's new
-# runs and the ring run with the drifting ring clock. Sign-off runs the bench in
+# runs, 1.5's and the ring run with the drifting ring clock. Sign-off runs the bench in
 # Verilator, which misses clock edges where a process woken by a delay then
 # waits on the clock (make sim-edges-signoff); these runs stand in for those.
 # make sim-edges: the edge test in the project's simulator, which must see
@@ -44,14 +44,17 @@ bench_sim_runs_1.3 := "+test=clear_stall +ring_ns=10.0" "+test=clear_stall +ring
 
 .PHONY: bench-sim sim-edges sim-edges-signoff
 
-bench-sim: eco1-src eco2-src
+bench-sim: eco1-src eco2-src eco3-src
 	@failed=0; \
 	$(BENCH_SIM_RUN) $(bench_sim_work)/1.0 design.json 1.111 $(bench_sim_jobs) || failed=$$((failed + 1)); \
 	$(BENCH_SIM_RUN) $(bench_sim_work)/1.1 eco/design.json 1.111 $(bench_sim_jobs) || failed=$$((failed + 1)); \
 	BENCH_TOP=btb_clear_tb BENCH_FILES="build/eco2/src/model/btb_model.sv build/eco2/src/tb/btb_clear_tb.sv" \
 	  $(BENCH_SIM_RUN) $(bench_sim_work)/1.3 eco2/design.json "1.111 1.0" $(bench_sim_jobs) -- $(bench_sim_runs_1.3) \
 	  || failed=$$((failed + 1)); \
-	echo "bench-sim: $$failed of 3 releases failed"; \
+	BENCH_TOP=btb_clear_tb BENCH_FILES="build/eco3/src/model/btb_model.sv build/eco3/src/tb/btb_clear_tb.sv" \
+	  $(BENCH_SIM_RUN) $(bench_sim_work)/1.5 eco3/design.json "1.111 1.0" $(bench_sim_jobs) -- $(bench_sim_runs_1.3) \
+	  "+test=reclaim_stream" || failed=$$((failed + 1)); \
+	echo "bench-sim: $$failed of 4 releases failed"; \
 	[ $$failed -eq 0 ]
 
 sim-edges:

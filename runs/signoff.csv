@@ -67,6 +67,23 @@ btb_eco2,setup_slack_ns,0.056695
 btb_eco2,synth_cells,34538
 btb_eco2,timed_endpoints,39732
 btb_eco2,wire_length_um,539996
+btb_eco3,bench_capacity_entries,16384
+btb_eco3,bench_cycles,20000
+btb_eco3,bench_lookup_latency_cycles,5
+btb_eco3,bench_lookups_per_kcycle,1000
+btb_eco3,cell_area_um2,6804.72
+btb_eco3,core_area_um2,53867.2
+btb_eco3,die_area_um2,55931.2
+btb_eco3,excepted_endpoints,224
+btb_eco3,exceptions,8
+btb_eco3,hold_slack_ns,0.012941
+btb_eco3,max_delays_ns,1
+btb_eco3,period_ns,1
+btb_eco3,power_mw,78.6767
+btb_eco3,setup_slack_ns,0.056485
+btb_eco3,synth_cells,34496
+btb_eco3,timed_endpoints,39732
+btb_eco3,wire_length_um,540477
 btb_spares,bench_capacity_entries,16384
 btb_spares,bench_cycles,20000
 btb_spares,bench_lookup_latency_cycles,5

@@ -33,9 +33,28 @@ Release     Part                      Core clock   What it is
 1.4         both parts                1.000 ns and 1.3's layout with 69 groups of spare
                                       1.111 ns     cells in free sites, as the base for
                                                    metal-only ECOs
+1.5         both parts                1.000 ns and 1.4's layout with a reclaim's walk
+                                      1.111 ns     steps taking turns with branches, a
+                                                   metal-only ECO of one pin
 =========== ========================= ============ ========================================
 
-Release 1.4 is the release for both parts. It differs from 1.3 only by the
+Release 1.5 is the release for both parts. It differs from 1.4 in one input pin
+of one gate, moved to another net, and the two nets routed again: while a
+reclaim runs, its walk steps take turns with branches whenever the queue holds
+any (see `Reclaim erratum of releases 1.0 to 1.4`_). No cell is added, removed,
+resized or moved, and its GDS differs from 1.4's in M2 to M7 and V1 to V6 only,
+so its outline, pins, supplies, placement, clock tree and spare cells are 1.4's,
+and a top built on 1.4's abstract takes 1.5's unchanged. Its views are in
+``views/eco3/``, with the spare map, which is 1.4's: the 1.0 GHz part times it
+with ``views/eco3/sdc``, and the 900 MHz part with ``views/eco1/sdc``. Its
+abstract equals 1.4's. It meets setup at 1.0 ns with +56.5 ps at SS and hold
+with +12.9 ps at FF (whole sign-off run of ``signoff/btb_eco3.toml``), and at
+900 MHz +167.5 ps of setup. At 900 MHz, sign-off's power and drop checks of
+1.1's configuration on the 1.5 layout give 70.895 mW and 0.573% (``make
+eco3-power-900``, commit 06036b9, on the layout of a000f7d), 1.4's figures to
+within 1 uW.
+
+Release 1.4 served both parts before 1.5. It differs from 1.3 only by the
 spare cells and their tie nets (see `Spare cells`_): 828 cells in free sites
 and 138 new nets, with every 1.3 cell, connection, wire and clock-tree sink
 kept (sign-off's frozen check). Its outline, pins, supplies and clock tree are
@@ -167,6 +186,12 @@ latest arrival and the skew are from ``make clock-report`` on the same layout.
 Both modes give the same figures. The skew includes the held words of the
 banks, which are clocked up to 39 ps after the mean on purpose (Jararaca-BTB
 implementation plan, Clock tree); sign-off's own figure at SS is 64.6 ps.
+Counted over every sink of ``clk``, the 17 memory clock pins included, the
+skew is 110.7 ps at SS, 86.5 ps at TT and 74.3 ps at FF (releases 1.1 to 1.5:
+111.1 or 111.0, 86.8 and 74.5 ps), over the specification's 80 ps at SS and
+TT, because the memories are clocked 32 to 72 ps ahead of the register mean at
+SS on purpose. This is an open miss of every release; the memories' leads are
+inside the block and in the arcs of its timing views.
 
 ======== ====== ========== ============ ==========
 Clock    Corner Mean (ps)  Latest (ps)  Skew (ps)
@@ -352,6 +377,10 @@ function. The 1.4 abstract holds 1.3's pins, supply pins and obstructions (in
 another order), and its timing views differ from 1.3's by at most 0.32 in a
 table value (ps or fF) and in the cell area, 100.6 um2 larger.
 
+Release 1.5's fix moved one pin of an existing gate and used no spare, so all
+69 groups are still free; ``views/eco3/spare_map.csv`` is 1.4's map, and
+``make eco3-check-spares`` checks it against the 1.5 layout.
+
 Power
 -----
 
@@ -472,6 +501,27 @@ between.
 
 Release 1.3 fixes the erratum. It counts no stall pulse from the clear's first
 cycle until the clear ends.
+
+Reclaim erratum of releases 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 to 1.4 a reclaim takes a walk step only when the update path is
+free with the queue empty, or in turn with branches while the queue is full. A
+branch takes five cycles from leaving the queue to the update path's next free
+cycle, six with a write, so a stream of one resolved branch every 5 or 6 cycles
+keeps a branch queued at every free cycle, and the walk makes no progress for as
+long as the stream lasts; a denser stream does the same. ``STATUS.RECLAIM`` then
+stays 1, and every taken branch into a region that the table does not hold is
+dropped (``UPDATES_DROPPED``), so the block learns no new region until the
+stream pauses. With no branch for some cycles the walk goes on, and the reclaim
+ends within about 10,000 cycles of quiet. No prediction is wrong: the table only
+stops taking new regions, and the branches that needed one are dropped and
+counted.
+
+Release 1.5 fixes the erratum. While branches are queued, walk steps and
+branches take turns, so a reclaim ends after at most 2,048 walk steps, at most
+one branch between two of them, and the cycles that each waits for its bank
+(interface specification, section Region reclaim).
 
 DRC on a sample of windows
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

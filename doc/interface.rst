@@ -210,7 +210,14 @@ time. ``STATUS`` shows whether a reclaim runs and which entry it reclaims.
 
 The walk and the updates never interleave on one set: each step of the walk
 reads a set and writes it back before the next branch is processed, and no walk
-step starts while a branch is between its read and its write.
+step starts while a branch is between its read and its write. A walk step
+starts whenever the update path is free and the queue is empty, and otherwise
+after each branch processed, so while branches are queued, walk steps and
+branches take turns. A reclaim therefore ends after at most 2,048 walk steps,
+at most one branch between two of them, and the cycles that each waits for its
+bank. Releases 1.0 to 1.4 take a walk step between branches only while the
+queue is full (an erratum, described in the Jararaca-BTB integration guide),
+and release 1.5 takes turns as given here.
 
 While a reclaim runs, a branch whose target falls in the reclaimed region is
 given another entry, which may then hold the same value.

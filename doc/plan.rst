@@ -313,15 +313,22 @@ Hold is repaired to 5 ps at the tree, to 12 ps on the global routes and to 12 ps
 on the extracted routes after detailed routing (the ``eco`` stage), on top of the
 10 ps hold uncertainty.
 
-The memory leads are designed skew and are not held to the skew limit, since the
-memories are no registers of the tree. The held words are, and count in it. The port registers are the registers at the far end of a timed
-path from an input or to an output, as sign-off counts them. Reset
-synchronizers, whose ports have no launching clock, and clock gates on port
-paths are not among them.
+The memory leads are designed skew, and they count in the skew of ``clk`` like
+the held words, since the statement of work's 80 ps is taken over every sink of
+the clock. Over every sink the tree is 110.7 ps at SS, 86.5 ps at TT and 74.3 ps
+at FF, over the limit at SS and TT: the registers alone span 66.3 ps, and the
+plan of a 70 ps lead puts the replacement memory 71.7 ps ahead of their mean.
+Meeting 80 ps needs every lead under about 41 ps at SS, hold padding on the
+write data that the lead now covers, and a new tree. Releases 1.0 to 1.5 keep
+this tree, and the miss is listed as open in each level's row of the pending
+list. The port registers are the registers at the far end of a timed path from
+an input or to an output, as sign-off counts them. Reset synchronizers, whose
+ports have no launching clock, and clock gates on port paths are not among them.
 
 The measured columns below are in ps, from the clock report (``make
-clock-report``) on the final layout of commit 8bbfda9. The shift mode gives the
-same figures. A memory's figure is its clock arrival less the mean arrival of the
+clock-report``) on the final layout of commit 8bbfda9; the row over every sink
+is from the report of commit a000f7d on the same layout, rebuilt to its
+manifest. The shift mode gives the same figures. A memory's figure is its clock arrival less the mean arrival of the
 ``clk`` registers, so a negative figure is a lead.
 
 ========================================= ====== ======================== ====== ====== ======
@@ -330,6 +337,8 @@ Item                                      Limit  Plan                     SS    
 Insertion delay of ``clk``                350 ps 300 ps                   310.3  243.8  209.9 
 Skew of ``clk``, held words               80 ps  as the tree builder      66.3   50.3   43.9  
 included                                         gives it                                     
+Skew of ``clk`` over every sink,          80 ps  not planned              110.7  86.5   74.3  
+memories included                                                                             
 Port registers of ``clk`` from the mean   45 ps  170 in func, 185 in      25.3   16.9   12.4  
                                                  shift, sign-off allows                       
                                                  55 ps                                        

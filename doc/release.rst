@@ -715,14 +715,121 @@ that the stopped runs never wrote ("8 of 50 failed", 2 h 39 min). Commit
 57fbd2f set ``make signoff`` back to two sign-offs at a time, and the run at
 87580bb above is the release bar's run.
 
+Release 1.5
+-----------
+
+Release 1.5 serves both parts. It is release 1.4's routed layout with one
+functional change: while a reclaim runs, its walk steps take turns with
+branches whenever the queue holds any, so a reclaim ends under any stream of
+branches (interface specification, section Region reclaim; the erratum of
+releases 1.0 to 1.4 is in the integration guide). ``make eco3`` applies
+``eco3/rtl.patch`` to release 1.3's patched copy and runs ``eco3/edit.tcl`` in
+the 1.0 flow's post-route stage on a copy of 1.4's database before fill: one
+input pin of one NAND2 moves to another net, the two nets are routed again, and
+no cell is added, removed, resized or moved, so no spare is used. The stage is
+described in the run record ECO 3 and in ``eco3/README.rst``. It is signed off
+at 1.0 GHz with the constraints of ``constraints/1ghz`` and timed at 900 MHz
+with release 1.1's. Its views are committed under ``views/eco3/``, written by
+``make eco3-handoff-views``, with 1.4's spare map and ``views/eco3/MANIFEST``.
+
+======================================= ==================================
+View                                    md5
+======================================= ==================================
+``views/eco3/lef/btb.lef``              4d0e2b4896e14fe692d7dff22314764b
+``views/eco3/lib/btb_func_SS.lib``      3d7347fcc8b4a89fe63294061974fd11
+``views/eco3/lib/btb_func_TT.lib``      3b17b95c859f2739b1bcdc9208383871
+``views/eco3/lib/btb_func_FF.lib``      1cb8b0ecd83c292bf78593c90f14f920
+``views/eco3/lib/btb_shift_SS.lib``     35a589b2bf3c2da3709931ac7bfca42d
+``views/eco3/lib/btb_shift_TT.lib``     cf92c5a9c4172d2cf1122fdad10a31c2
+``views/eco3/lib/btb_shift_FF.lib``     3141245776c3d27b6c990f1189efaa23
+``views/eco3/sdc/btb_func.sdc``         65611a9a3bbb3a06f7b4f2201721882a
+``views/eco3/sdc/btb_shift.sdc``        8ace6b11c62b0b8865dcdd42882eee1c
+``views/eco3/sdc/btb_common.sdc``       8b038eed7b588b99aedb88a15d3041ed
+``views/eco3/sdc/btb_scan.sdc``         518d3593f1a87bbc03440c3da23a6acb
+``views/eco3/spare_map.csv``            9fcc8cc773ab211d0ece57cb72b7bd2c
+``final/btb.def`` (build)               b207ec22c885f1857c10222bad5401d1
+``gds/btb.gds`` (build)                 cf8dc1bafe14b3303c7938073e6b13b3
+``netlist/btb.v`` (build)               eeaa4ce7cbbdb2ee8c33fb3c388963e1
+``netlist/btb.pg.v`` (build)            1cab9d5a27fb3b92a3b1d64a431ce5d2
+``spef/btb.spef`` (build)               45ce8ed33917c8a7a7c0068c29256272
+======================================= ==================================
+
+GDS layers of 1.5
+~~~~~~~~~~~~~~~~~
+
+``make eco3-changes`` compares the 1.5 layout with 1.4's: no cell added,
+removed, resized or moved and no filler changed, two nets with new
+connections (``_08482_``, the ``~step_walk`` net, and ``net920``, the
+``occupancy[4]`` net) and no other net rerouted. The GDS differs in M2 to M7
+and V1 to V6 and in no other layer: nothing in the base layers, M1 or above
+M7. ``make eco3-metal-only`` judges both lists and fails on a planted cell
+change and on a planted base-layer difference.
+
+What was run on 1.5
+~~~~~~~~~~~~~~~~~~~
+
+On the layout of commit a000f7d, in the working tree, with every earlier
+level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
+
+- ``signoff run signoff/btb_eco3.toml --record``: SIGNOFF PASS, 31 checks
+  passed (antenna, levels and record not applicable; the record's 17 rows were
+  written to ``runs/signoff.csv``). Its lock check holds the new limits, with
+  the statement of work's 48,000 planned cells; its frozen check held ports,
+  pins, pin order, outline, placement and clock tree to the 1.4 final DEF; its
+  goals 0 cells added, removed, resized or moved and exactly 2 nets rerouted;
+  its bench 16 of 16 (the twelve released runs, 1.3's three and
+  ``reclaim_stream``) and gatesim 24 of 24; and its faults check caught both
+  planted walk terms. Setup +56.5 ps at SS (func), hold +12.9 ps at FF,
+  78.677 mW, 0.64% of drop.
+- ``make eco3-timing-900``: every timing check of release 1.1's 900 MHz
+  constraints passed, setup +167.5 ps at SS and hold +12.9 ps at FF.
+- ``make eco3-reclaim-bench``: 20 of 20 (``reclaim_stream`` at
+  ``REGION_ENTRIES`` 80 and 48, white-box and plain, at 1.111 ns and 1.0 ns,
+  and 1.3's clear-stall runs at 80); with ``RECLAIM_BENCH_DESIGN=
+  eco2/design.json`` (1.4's RTL) every ``reclaim_stream`` run fails and the
+  clear-stall runs pass.
+- ``make eco3-bench-configs`` (the released bench at 48, 64 and 80 at
+  1.111 ns), ``eco3-check-spares``, ``eco3-metal-only``, ``eco3-vt-share``,
+  ``eco3-check-floorplan-final``, ``eco3-check-eco``, ``eco3-scan-shift``,
+  ``eco3-xprop``, ``eco3-clock-report-pending``, ``eco3-handoff-checks`` (the
+  hand-off netlist proved equal to the 1.5 RTL, the SPEF equal to sign-off's
+  extraction): all pass.
+- ``make eco3-bench-900``: bench 16 of 16 on the RTL and gatesim 24 of 24 on
+  both netlists at 1.111 ns.
+- ``make eco3-power-900``: 70.895 mW and 0.573% (4.01 mV) of drop at 900 MHz
+  (1.4: 70.896 mW, 0.573%).
+- ``make bench-sim``: 180 of 180 runs of 1.0, 1.1, 1.3 and 1.5 pass in the
+  project's simulator, in 80 s.
+- The metal-only check on release 1.3's change from 1.2, a real change with
+  one cell added, fails as it should (cells added 1, 31 fillers changed, and
+  GCut, Active, LIG, LISD and SDT differ).
+- The own clock report of every level (``make clock-report``,
+  ``eco1-clock-report`` and so on) with the rows of ``signoff/pending``: all
+  pass, judged on the logs of their runs in this working tree.
+
+What was not run on 1.5: ``make signoff`` of the six levels from a clean
+clone, and the whole sign-off runs of 1.0 to 1.4 at this commit (their
+layouts, RTL and configurations are unchanged; each configuration reads the
+new pending rows, ``--only lock``).
+
 Landing test
 ~~~~~~~~~~~~
 
 ``.ci/run`` runs every level's lock, design and bench checks and its early
 sign-off, release 1.0's flow through global placement with its checks, and
-the benches; the first three steps in order and the rest side by side. A
+the benches; the first steps in order and the rest side by side. A
 sign-off step passes with SIGNOFF PASS, OPEN or PARTIAL. Release 1.4 added two
 steps, its sign-off on sources and its early sign-off with the spare plan.
+Release 1.5 added four: its synthesis, in order with the others, and its
+sign-off on sources, its early sign-off and ``make eco3-reclaim-bench``, which
+start once all the other steps have ended.
+
+From a clean clone of commit 06036b9 with an empty ``HOME`` and nothing else
+running but ``make eco3-power-900`` for its last 14 minutes, all 25 steps
+passed in 2,041 s (34 minutes). A first attempt, at commit bcb4977, ran 1.5's
+three late steps beside the others: 21 bench compiles at about 2 GB each ran
+the 47 GB machine out of memory, and the kernel stopped one compile, so the
+run was stopped and commit 06036b9 moved the three steps after the others.
 
 From a clean clone of commit e80b4ca (which differs from 87580bb in documents
 only) with an empty ``HOME``, all 21 steps passed in 19 minutes 50 seconds.
@@ -735,34 +842,40 @@ had 19 steps: from commit a8ca735 with nothing else running, 14 minutes 30
 seconds, and from commit 6bd01cc beside the recorded sign-off run of 1.3
 (18 steps, no bench in the project's simulator), 14 minutes 44 seconds:
 
-====================================================================== ======= ======= =======
-Step                                                                   e80b4ca a8ca735 6bd01cc
-                                                                       s       s       s
-====================================================================== ======= ======= =======
-tools present                                                                0       0       1
-release 1.1 patch through synthesis                                         11       8       8
-release 1.3 patch through synthesis                                          8       5       7
-release 1.0 sign-off on sources                                            937     601     653
-release 1.0 flow through global placement                                   68      49      48
-release 1.0 scan stitching and detailed placement                           18      13      10
-release 1.0 equivalence of the placed netlist                               30      19      20
-release 1.0 early sign-off on the placed layout                            220     130     142
-release 1.0 floorplan and scan targets                                       3       1       2
-release 1.0 four-state run after reset                                       2       1       2
-release 1.1 sign-off on sources                                            913     583     609
-release 1.1 early sign-off on the synthesized netlist                      193     115     118
-release 1.2 sign-off on sources                                            914     560     616
-release 1.2 early sign-off on the synthesized netlist                      195     113     114
-release 1.3 sign-off on sources                                            939     578     603
-release 1.3 early sign-off on the synthesized netlist                      193     115     116
-release 1.4 sign-off on sources                                            928       -       -
-release 1.4 early sign-off on the synthesized netlist, and its spare       199       -       -
+====================================================================== ======= ======= ======= =======
+Step                                                                   06036b9 e80b4ca a8ca735 6bd01cc
+                                                                            s       s       s       s
+====================================================================== ======= ======= ======= =======
+tools present                                                                1       0       0       1
+release 1.1 patch through synthesis                                         12      11       8       8
+release 1.3 patch through synthesis                                          8       8       5       7
+release 1.5 patch through synthesis                                          7       -       -       -
+release 1.0 sign-off on sources                                           1005     937     601     653
+release 1.0 flow through global placement                                   77      68      49      48
+release 1.0 scan stitching and detailed placement                           19      18      13      10
+release 1.0 equivalence of the placed netlist                               36      30      19      20
+release 1.0 early sign-off on the placed layout                            255     220     130     142
+release 1.0 floorplan and scan targets                                       4       3       1       2
+release 1.0 four-state run after reset                                       1       2       1       2
+release 1.1 sign-off on sources                                            941     913     583     609
+release 1.1 early sign-off on the synthesized netlist                      236     193     115     118
+release 1.2 sign-off on sources                                            918     914     560     616
+release 1.2 early sign-off on the synthesized netlist                      229     195     113     114
+release 1.3 sign-off on sources                                            936     939     578     603
+release 1.3 early sign-off on the synthesized netlist                      225     193     115     116
+release 1.4 sign-off on sources                                            908     928       -       -
+release 1.4 early sign-off on the synthesized netlist, and its spare       228     199       -       -
 plan
-release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                        886     557     560
-bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1               1171     856     870
-bench of releases 1.0, 1.1 and 1.3 in the project's simulator, and its     108      71       -
-clock-edge test
-====================================================================== ======= ======= =======
+release 1.5 sign-off on sources, after the others                          665       -       -       -
+release 1.5 early sign-off on the synthesized netlist, after the            65       -       -       -
+others
+release 1.5 reclaim_stream and clear-stall runs at REGION_ENTRIES          686       -       -       -
+80 and 48, after the others
+release 1.3 clear-stall runs at 1.111 ns and 1.0 ns                        874     886     557     560
+bench at REGION_ENTRIES 48, 64 and 80, releases 1.0 and 1.1               1327    1171     856     870
+bench in the project's simulator (1.0, 1.1, 1.3; in 06036b9 also          178     108      71       -
+1.5), and its clock-edge test
+====================================================================== ======= ======= ======= =======
 
 
 Figures of releases 1.0 to 1.2

@@ -293,6 +293,44 @@ missed the falling edge of ``clk`` at 43,540.0 ns, with its enable at 1, so that
 counter's clock stayed shut for one count.
 
 
+Release 1.5
+-----------
+
+Release 1.5 lets a reclaim's walk steps take turns with branches whenever the
+queue holds any. ``eco3/bench.patch`` adds the run ``reclaim_stream`` to
+release 1.3's ``btb_clear_tb``, in the copy under ``build/eco3/src``; no
+earlier run changes. The run gives every region entry one taken branch, entry
+0's in set 2047 so that its reclaim needs a walk over every set, and a taken
+miss into a new region, which is dropped and starts the reclaim of entry 0.
+For the next 60,000 cycles a not-taken branch to a random set, with a tag that
+no way holds, arrives every 5 or 6 cycles, with no lookup, and ``STATUS`` is
+read over the ring every 200 cycles. The run fails if ``STATUS.RECLAIM`` still
+reads 1 after the stream, reads 1 again after it has read 0, or never reads 1;
+the state at idle, with the model's reclaim ended, and a strict lookup of the
+dropped branch, installed again, follow. It prints the cycle by which the
+reclaim ended::
+
+    reclaim_stream: 10911 branches in 60000 cycles, 300 STATUS reads; reclaim ended by cycle 20659 of the stream
+
+``make eco3-reclaim-bench`` runs it at ``REGION_ENTRIES`` 80 and 48, at
+1.111 ns and 1.0 ns, white-box and plain, with 1.3's three clear-stall runs at
+80. It is also in the extra bench of release 1.5's sign-off configuration,
+whose coverage and mutants checks run it at 1.0 ns. On release 1.4's RTL
+(``RECLAIM_BENCH_DESIGN=eco2/design.json``) every ``reclaim_stream`` run fails
+with ``STATUS.RECLAIM still 1 after 60000 cycles``. The script
+``tests/cases/eco3_walk_turn.py`` plants a walk term in the copy for
+sign-off's faults check, which runs ``make eco3-reclaim-bench-fault`` at
+1.0 ns in the port build:
+
+=============== ================================================ ==========================
+Fault           Walk term of the start                           Result
+=============== ================================================ ==========================
+``full_queue``  ``~|occupancy | (occupancy[4] & ~step_walk)``,   ``reclaim_stream`` fails
+                as in releases 1.0 to 1.4
+``empty_queue`` ``~|occupancy``                                  ``reclaim_stream`` fails
+none            ``~|occupancy | ~step_walk``                     ``reclaim_stream`` passes
+=============== ================================================ ==========================
+
 The bench in two simulators
 ---------------------------
 

@@ -29,6 +29,7 @@ cf074ed    make signoff     44,506      +110.8     0         +6.9      71 edges,
 7d33ad0    ECO 2 layout     42,130      +56.7      0         +12.9     32 edges, 1 trk  0        6,704         `ECO 2`_
 29932d3    ECO 2 layout     42,129      +56.7      0         +12.9     32 edges, 1 trk  0        6,704         `ECO 2`_
 f610711    spare layout     42,957      +56.6      0         +12.9     32 edges, 1 trk  0        6,805         `Spare cells`_
+a000f7d    ECO 3 layout     42,957      +56.5      0         +12.9     32 edges, 1 trk  0        6,805         `ECO 3`_
 ========== ================ =========== ========== ========= ========= ================ ======== ============= ===========================
 
 Overflow counts gcell edges over the capacity that the global router keeps for
@@ -39,7 +40,8 @@ marker, and its slacks are sign-off's. The two speed-grade rows time release
 which changed 144 cells in place and kept the global route. The ECO 2 rows are
 sign-off's figures at 1.0 GHz; the first kept a needless hold cell. The spare
 row keeps 1.3's global route, since only the tie nets were routed, and its
-cells count the 828 spares and tie cells.
+cells count the 828 spares and tie cells. The ECO 3 row moved one pin and
+routed two nets again, and keeps 1.4's global route and cells.
 
 .. _First synthesis: 01_first_synthesis.rst
 .. _First placement: 02_first_placement.rst
@@ -51,6 +53,7 @@ cells count the 828 spares and tie cells.
 .. _Speed grade: 12_speed_grade.rst
 .. _ECO 2: 13_eco2_stall_counter.rst
 .. _Spare cells: 15_spare_cells.rst
+.. _ECO 3: 16_eco3_reclaim_walk.rst
 
 Other records: the clock measurement (`07_clock_measurement.rst`_), the worst
 paths and the congestion reading (`09_worst_paths.rst`_), the hand-off view

@@ -11,52 +11,57 @@ clear. The block is one flat ASAP7 layout of standard cells and 17 SRAM macros
 (sixteen `fakeram_256x128` for the data array, one `fakeram_256x64` for the
 pseudo-LRU state).
 
-**Release 1.4 is the current release and serves both parts**: it is signed off
+**Release 1.5 is the current release and serves both parts**: it is signed off
 with the core clock at 1.0 GHz (server part) and its layout meets every timing
 check with the 900 MHz constraints of releases 1.0 and 1.1. It is release
-1.3's routed layout with 69 groups of spare cells in free sites, so that a
-later functional fix can be made in the metal and via layers alone, and has
-1.3's function, pins, placement and clock tree, and its timing to within 0.2 ps. Releases 1.0 to 1.3,
-their figures and release runs are in [doc/release.rst](doc/release.rst);
-release 1.2 is not signed off.
+1.4's routed layout with one functional fix made in the metal and via layers
+alone: while a region reclaim runs, its walk steps take turns with branches
+whenever the queue holds any, so a reclaim ends under any stream of branches
+(interface specification, section Region reclaim). One input pin of one gate
+moves to another net; no cell is added, removed, resized or moved, no spare is
+used, and the pins, placement, clock tree, spare cells and abstract are 1.4's.
+Releases 1.0 to 1.4, their figures and release runs are in
+[doc/release.rst](doc/release.rst); release 1.2 is not signed off.
 
-The 1.4 layout is built by commit f610711 (`make spares`, the stage in
-[spares/](spares/) on a copy of 1.3's routed database before fill). Its
-figures are from the whole sign-off run `signoff run signoff/btb_spares.toml
---record` (recorded at commit e9ff18a, rows in [runs/signoff.csv](runs/signoff.csv))
+The 1.5 layout is built by commit a000f7d (`make eco3`, the edit in
+[eco3/](eco3/README.rst) on a copy of 1.4's routed database before fill). Its
+figures are from the whole sign-off run `signoff run signoff/btb_eco3.toml
+--record` (at commit a000f7d, rows in [runs/signoff.csv](runs/signoff.csv))
 and from the project's own checks on the same layout, unless a row names
-another run. The spare plan is derived in the implementation plan,
-section Spare cells, and the stage is described in the run record Spare cells
+another run. The change and its runs are described in the run record ECO 3
 ([runs/](runs/README.rst)).
 
-![Routed layout of release 1.4](doc/layout.png)
+![Routed layout of release 1.5](doc/layout.png)
 
-## Targets and results of release 1.4
+## Targets and results of release 1.5
 
 Figures that involve the memories rest on their typical-only views and are
-estimates.
+estimates. The 1.4 figures beside them are from its whole sign-off run and
+checks (doc/release.rst, Release 1.4).
 
 | Target (specification) | Limit | 1.0 GHz (server part) | 900 MHz (release 1.1's constraints) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns; 1.111 ns | +56.6 ps (func), +662.1 ps (shift); 1.3: +56.7 ps | +167.6 ps; 1.3: +167.7 ps | sign-off `slack`; `make spares-timing-900` |
-| Setup at TT and FF (func) | as above | +133.8 ps, +174.3 ps | | sign-off `slack` |
-| Hold at FF, 10 ps uncertainty, both modes | 0 ns | +12.9 ps, as 1.3 | +12.9 ps | sign-off `slack`; `make spares-timing-900` |
-| Insertion delay of `clk` | 350 ps | 310.7 ps (SS), 244.1 (TT), 210.2 (FF) | the same tree | `make spares-clock-report` |
-| Clock skew of `clk`, held words included | 80 ps | 65.7 ps (SS); sign-off 64.1 ps | the same tree | own clock report, sign-off `clocks` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.000 ns; 1.111 ns | +56.5 ps (func), +662.1 ps (shift); 1.4: +56.6 ps | +167.5 ps; 1.4: +167.6 ps | sign-off `slack`; `make eco3-timing-900` |
+| Setup at TT and FF (func) | as above | +133.8 ps, +173.7 ps (1.4: +174.3 ps) | +244.8 ps, +284.7 ps | sign-off `slack` |
+| Hold at FF, 10 ps uncertainty, both modes | 0 ns | +12.9 ps, as 1.4 | +12.9 ps | sign-off `slack`; `make eco3-timing-900` |
+| Insertion delay of `clk`, every sink | 350 ps | 310.7 ps (SS), 244.1 (TT), 210.2 (FF) | the same tree | `make eco3-clock-report-pending` |
+| Clock skew of `clk` over every sink, the 17 memory clock pins included | 80 ps | **111.0 ps (SS), 86.8 (TT), 74.5 (FF): a listed miss**, since the memories lead the register mean by 32 to 72 ps at SS by design; over the registers, held words included, 65.7 ps (SS); sign-off, registers only, 64.0 ps | the same tree | `make eco3-clock-report-pending`, `signoff/pending`; sign-off `clocks` |
 | Port registers from the mean clock arrival | 45 ps (plan), 55 ps (sign-off) | 24.5 ps (own, SS); sign-off 25.8 ps | the same tree | own clock report, sign-off `clocks` |
 | Port budgets: fetch in 500 ps, prediction out 555 ps, update 610 ps, ring 4 ns | as stated | met | met | sign-off `sdc`, `slack` |
 | Crossings and resets bounded | one core period | 1.0 ns | 1.111 ns | sign-off `exceptions` |
-| SLVT share of cells | 32% | 1.59% (685 of 42,957) | | `make spares-vt-share` |
-| Outline, pins, placement, clock tree, netlist | 1.5:1 at 54%, die 55,931.2 um2; pin sides as specified | release 1.3's, unchanged but for the spares | | sign-off `frozen`, `make spares-check-floorplan-final` |
-| Signal layers | M1 to M7, M8 and M9 power | met; the GDS differs from 1.3's on nothing above M4 | | sign-off `routing`; `make spares-compare` |
-| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV); 1.3: 0.573% | sign-off `ir`; `make spares-power-900` |
-| Power | none | 78.7 mW with every 256x128 macro charged 4.44 mW | 70.9 mW (70.896; 1.3: 70.894) with every 256x128 macro charged 4 mW | sign-off `power`; `make spares-power-900` |
+| SLVT share of cells | 32% | 1.59% (685 of 42,957) | | `make eco3-vt-share` |
+| Cells | 48,000 planned | 34,477 logic cells by sign-off's count (bar 72,000), 42,957 placed with the spares | | sign-off `size` |
+| Outline, pins, placement, clock tree | 1.5:1 at 54%, die 55,931.2 um2; pin sides as specified | release 1.4's, unchanged; the abstract equals 1.4's | | sign-off `frozen`, `make eco3-check-floorplan-final` |
+| ECO goals | no cell added, removed, resized or moved; 2 nets rerouted | 0, 0, 0, 0, 2 | | sign-off `goals` |
+| Metal-only change | base layers unchanged | the GDS differs from 1.4's in M2 to M7 and V1 to V6 only | | `make eco3-metal-only` |
+| Signal layers | M1 to M7, M8 and M9 power | met | | sign-off `routing` |
+| Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV); 1.4: 0.573% | sign-off `ir`; `make eco3-power-900` |
+| Power | none | 78.7 mW (78.677) with every 256x128 macro charged 4.44 mW | 70.9 mW (70.895; 1.4: 70.896) with every 256x128 macro charged 4 mW | sign-off `power`; `make eco3-power-900` |
 | Lookup latency, capacity, throughput | 5 cycles, 16,384, 1 a cycle | 5, 16,384, 1,000 per 1,000 cycles | | testbench figures |
-| Bench: released runs, clear-stall runs | every run passes | 12 of 12 on RTL and both netlists; 3 of 3 | 12 of 12 on RTL and both netlists (release run of 87580bb); 3 of 3 | sign-off `bench`, `gatesim`; `make spares-bench-900` |
+| Bench: released runs; clear-stall runs and `reclaim_stream` | every run passes | 12 of 12 on RTL and both netlists; 4 of 4 | 12 of 12 on RTL and both netlists, 4 of 4 extra on RTL; `make eco3-reclaim-bench` 20 of 20 at 1.111 and 1.0 ns | sign-off `bench`, `gatesim`; `make eco3-bench-900` |
 | Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches | | sign-off `mutants`, `coverage` |
-| Spare-stage goals | cells added 828, removed, resized and moved 0, nets rerouted 138 (the tie nets) | 828, 0, 0, 0, 138 | | sign-off `goals` |
-| Spare cells | every input tied in its group, every output open, every logic cell within each kind's radius | 69 groups, 690 spares and 138 tie cells; worst distance 24.9 um (flip-flop radius 27 um) | | `make spares-check` |
-| Scan | full scan over the functional flip-flops, 16 chains | 8,635 flip-flops chained, shift simulated; 69 tied spare flip-flops off the chains | | `make spares-scan-shift`, `spares-check-floorplan-final` |
+| Spare cells | every input tied in its group, every output open, every logic cell within each kind's radius | 1.4's 69 groups, all free; worst distance 24.9 um (flip-flop radius 27 um) | | `make eco3-check-spares` |
+| Scan | full scan over the functional flip-flops, 16 chains | 8,635 flip-flops chained, shift simulated; 69 tied spare flip-flops off the chains | | `make eco3-scan-shift`, `eco3-check-floorplan-final` |
 | DRC, LVS | no class beyond a stock block's | pass; DRC on a sample of 116 of 580 windows | | sign-off `drc`, `lvs` |
 
 ## Building
@@ -80,45 +85,75 @@ stage is redone when the content of one of its inputs changes.
 | `make spares-check`, `make spares-compare` | The spare check (ties, open outputs, each kind's radius) and the GDS comparison with 1.3 against the change list |
 | `make spares-endpoints` | Setup endpoints below each spare kind's delay at its radius, at 1.0 GHz and 900 MHz |
 | `make spares-timing-900`, `make spares-power-900` | Sign-off's timing, and its power and drop checks, of release 1.1's 900 MHz configuration on the 1.4 layout |
-| `make signoff` | Rebuilds the five levels, runs two sign-offs at a time, then every own check two at a time |
-| `make bench-sim`, `make sim-edges` | Every bench run of 1.0, 1.1 and 1.3 in the project's simulator, and its clock-edge test (`make sim-edges-signoff`: the same test in Verilator, a listed miss) |
+| `make eco3` | Release 1.5: the patched copy, the edit on a copy of 1.4's routed database before fill, fill and GDS in `build/eco3/final/` |
+| `make eco3-handoff`, `make eco3-handoff-views` | The 1.5 views, and their committed copies with the spare map in `views/eco3/` |
+| `make eco3-changes`, `make eco3-metal-only` | The change list and the GDS layers that differ from 1.4, and the check that they are metal and via layers only |
+| `make eco3-reclaim-bench` | The `reclaim_stream` run at REGION_ENTRIES 80 and 48 and 1.3's clear-stall runs, at 1.111 ns and 1.0 ns (`RECLAIM_BENCH_DESIGN=eco2/design.json`: on 1.4's RTL, where the new run fails) |
+| `make eco3-clock-report-pending` | The 1.5 clock report over every sink of `clk`, passing with its row in `signoff/pending`, and failing with the row removed or stale |
+| `make eco3-timing-900`, `make eco3-power-900`, `make eco3-bench-900` | Release 1.1's 900 MHz timing, power and drop, and the released bench at 1.111 ns on RTL and netlists, on the 1.5 layout |
+| `make signoff` | Rebuilds the six levels, runs two sign-offs at a time, then every own check two at a time |
+| `make bench-sim`, `make sim-edges` | Every bench run of 1.0, 1.1, 1.3 and 1.5 in the project's simulator, and its clock-edge test (`make sim-edges-signoff`: the same test in Verilator, a listed miss) |
 | `bash .ci/run` | The landing test (steps and times in doc/release.rst) |
 
 ## Status
 
-Closed in release 1.4 (working tree and commits up to 87580bb):
-`signoff run signoff/btb_spares.toml --record` gives SIGNOFF PASS with its
-frozen table and exact goals (828 cells added, 138 nets rerouted, nothing
-removed, resized or moved) and faults 7 of 7; the own checks pass on the 1.4
-layout (spare check, GDS comparison with 1.3, scan shift with the tied spares
-left out, floorplan and scan targets, clock report, SLVT share, stage report,
-hand-off views, four-state run), and each new check was seen to fail on its
-planted fault; setup at SS is +56.6 ps at 1.0 GHz and +167.6 ps at 900 MHz
-(1.3: +56.7 and +167.7 ps), hold +12.9 ps at FF in both modes; at 900 MHz,
-`make spares-power-900` (at commit 87580bb, on the same layout) gives 70.896 mW
-and 0.573% of drop (1.3: 70.894 mW, 0.573%); the views and
-the spare map are committed; the review table holds SP-1 to SP-5.
+Closed in release 1.5 (commits a000f7d and after; the figures are from the
+working tree at a000f7d unless named):
 
-The release bar is met. From a clean clone of commit 87580bb with an empty
-`build/` and `HOME`, `make signoff` rebuilt all five final DEFs to their
-manifests' md5 sums and gave SIGNOFF PASS for 1.0 (31 passed), 1.1, 1.3 and
-1.4 (32 passed each, record 19 of 19, 1.4's faults 7 of 7), and SIGNOFF OPEN
-for 1.2 on exactly its four rows of `signoff/pending`; all 45 own checks
-passed, among them every 1.4 check and the released bench at 1.111 ns on the
-1.4 netlists (`spares-bench-900`). Summary "0 of 50 failed", 3 h 36 min. In
-the same clone, `signoff run signoff/btb_spares.toml --release` gave SIGNOFF
-PASS (32 passed, faults 7 of 7, record 19 of 19), run alone after a first
-attempt beside the landing test ran out of memory.
-The landing test (`.ci/run`, 21 steps) passed in CI at 87580bb in 774 s, and
-from a clean clone of e80b4ca in 19 min 50 s, beside that `--release` run
-for its first 12 minutes. Details in doc/release.rst, Release runs of 1.4 and
-Landing test.
+- The reclaim fault: walk steps take turns with branches whenever a reclaim
+  runs. The new bench run `reclaim_stream` fails on release 1.4's RTL at
+  REGION_ENTRIES 80 and 48, at 1.111 ns and 1.0 ns, in both builds
+  (`STATUS.RECLAIM` still 1 after 60,000 cycles of a branch every 5 or 6
+  cycles), and passes on 1.5's, where the reclaim ends by cycle 20,659 of the
+  stream (`make eco3-reclaim-bench`, 20 of 20 with 1.3's clear-stall runs).
+  The interface specification, section Region reclaim, states when a walk
+  step is taken and bounds a reclaim's length; the integration guide gives the
+  erratum of releases 1.0 to 1.4.
+- The fix is metal-only on 1.4's database: one pin moved, 0 cells added,
+  removed, resized or moved, 2 nets rerouted, the GDS different in M2 to M7
+  and V1 to V6 only (`make eco3-metal-only`, which fails on both of its planted
+  faults).
+- `signoff run signoff/btb_eco3.toml --record` gives SIGNOFF PASS (31 passed):
+  lock with the new limits (48,000 planned cells), frozen against 1.4's final
+  DEF, goals, bench 16 of 16 with the new run, gatesim 24 of 24, coverage,
+  mutants, equivalence, and faults 2 of 2 (1.4's walk term and a walk that
+  waits for an empty queue).
+- Own checks on the 1.5 layout, all passing: `eco3-reclaim-bench`, `eco3-bench-configs` (the released bench at REGION_ENTRIES 48, 64 and 80 at 1.111 ns), `eco3-bench-900` (bench 16 of 16 and gatesim 24 of 24 at 1.111 ns), `eco3-metal-only`, `eco3-check-spares`, `eco3-scan-shift`, `eco3-vt-share`, `eco3-check-floorplan-final`, `eco3-check-eco`, `eco3-xprop`, `eco3-handoff-checks` (the hand-off netlist proved equal to the 1.5 RTL) and `eco3-clock-report-pending`; `make bench-sim` 180 of 180.
+- 900 MHz: `make eco3-timing-900` passes every timing check of release 1.1's
+  constraints (+167.5 ps setup at SS, +12.9 ps hold at FF). `make eco3-power-900` gives 70.895 mW and 0.573% (4.01 mV) of drop (1.4: 70.896 mW, 0.573%).
+- The own clock report counts every sink of `clk`, the 17 memory clock pins
+  included, and fails over 80 ps unless `signoff/pending` lists the miss with
+  its figure (`make eco3-clock-report-pending` shows both failures).
+- The five earlier final DEFs were rebuilt from an empty `build/` in this
+  working tree and equal their manifests' md5 sums; the earlier levels'
+  sign-off configurations read the new pending rows (`--only lock`).
+- The limits of 1.5 (`signoff/btb_eco3.limits.toml`, locked) hold the
+  statement of work's 48,000 planned cells, where 1.4's held 96,000; sign-off
+  counts 34,477 logic cells against its bar of 72,000.
+- The landing test (`.ci/run`, 25 steps, 1.5's sign-off on sources, early
+  sign-off and reclaim runs after the others) passed from a clean clone of
+  commit 06036b9 with an empty `HOME` in 34 minutes (doc/release.rst, Landing
+  test).
+- The specification states the block's behaviour at a ring clear's start and
+  thirteen rules a reader had to guess (interface specification, ring
+  register map and integration guide, commit c09d52e).
+
+Not run for 1.5: `make signoff` of all six levels from a clean clone (about
+4.5 hours on this machine), and the whole sign-off runs of 1.0 to 1.4 at this
+commit, whose layouts, RTL and configurations are unchanged.
 
 Open (details in doc/release.rst and the integration guide):
 
-- Release 1.2 is not signed off (its four rows in `signoff/pending`); 1.3 and
-  1.4 replace it.
-- The margin at 1.0 GHz (+56.6 ps) stops at the `upd_valid` path into the
+- **Clock skew of `clk` over every sink: 111.0 ps at SS and 86.8 ps at TT in
+  1.5 (110.7 and 86.5 ps in 1.0), over the 80 ps of the statement of work.**
+  The memories' clock pins lead the register mean by 32 to 72 ps at SS by
+  design, for the write data's hold and the read path; the registers alone
+  span 65.7 ps. Meeting it needs leads under about 41 ps, hold padding on the
+  write data and a new clock tree, which no metal-only release can give. Each
+  level's miss is a row of `signoff/pending` under its clock report's key.
+- Release 1.2 is not signed off (its four rows in `signoff/pending`); 1.3 to
+  1.5 replace it.
+- The margin at 1.0 GHz (+56.5 ps) stops at the `upd_valid` path into the
   queue's input clock gate, which no metal-only fix with a spare gate of the
   slower kinds can serve (implementation plan, section Spare cells).
 - Sign-off runs the bench in Verilator 5.046, which misses an edge of `clk`
@@ -126,13 +161,15 @@ Open (details in doc/release.rst and the integration guide):
   fails; the project's simulator passes `make sim-edges`). The released runs
   `reclaim` and `reset_transfer` at 1.111 ns and 1.3's 10.05 ns runs at 1.0 ns
   pass there with 1 to 12 edges missing, and the `ring` run at 10.05 ns fails
-  there, so it is not among sign-off's runs. All of them pass in the project's
-  simulator with no edge missing: `make bench-sim`, the stand-in, runs every
-  bench run of 1.0, 1.1 and 1.3 there (112 of 112, run record Simulator edges).
-  No sign-off verdict changes.
-- The spares are not yet used in a fix; their radii rest on Liberty delays
-  into an M2 wire.
+  there, so it is not among sign-off's runs. On release 1.4's RTL,
+  `reclaim_stream` at REGION_ENTRIES 48 and 1.111 ns also shows white-box
+  read-order errors and a counter two short in Verilator, which the project's
+  simulator does not. All of 1.5's runs pass in the project's simulator with
+  no edge missing: `make bench-sim`, the stand-in, runs every bench run of
+  1.0, 1.1, 1.3 and 1.5 there (180 of 180, run record Simulator edges and ECO
+  3). No sign-off verdict changes.
+- The spares are not yet used in a fix (1.5's fix needed none); their radii
+  rest on Liberty delays into an M2 wire.
 - Two surviving mutants; typical-only memory views; IR fed at the block pins;
   DRC on a sample of windows; the north banks' memory lead; 32 global-route
-  edges over reserve; the abstract's obstruction; no OCV derate in the views;
-  the locked limits' 96,000 planned cells against the estimate of 48,000.
+  edges over reserve; the abstract's obstruction; no OCV derate in the views.

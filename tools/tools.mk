@@ -30,3 +30,6 @@ BENCH_SIM_RUN := bash tools/bench_sim.sh
 SIM_EDGES_RUN := bash tools/sim_edges.sh
 SIM_EDGES_PROJECT := poppy
 SIM_EDGES_SIGNOFF := verilator
+
+# release 1.5's bench on a gate-level netlist in the project's simulator
+NETLIST_BENCH_RUN := bash tools/netlist_bench.sh

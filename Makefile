@@ -143,4 +143,4 @@ signoff: final handoff eco1-handoff 1ghz-handoff eco2-handoff spares-handoff eco
 	  eco2-bench-configs eco2-bench-900 eco2-clear-bench eco2-timing-900 \
 	  $(addprefix spares-,$(spares_checks)) spares-xprop spares-check spares-compare spares-bench-900 spares-timing-900 \
 	  $(addprefix eco3-,$(filter-out clock-report,$(eco3_checks))) eco3-clock-report-pending eco3-xprop \
-	  eco3-bench-configs eco3-bench-900 eco3-reclaim-bench eco3-timing-900 eco3-check-spares eco3-metal-only
+	  eco3-bench-configs eco3-bench-900 eco3-reclaim-bench eco3-netlist-bench eco3-timing-900 eco3-check-spares eco3-metal-only

@@ -796,6 +796,12 @@ level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
   extraction): all pass.
 - ``make eco3-bench-900``: bench 16 of 16 on the RTL and gatesim 24 of 24 on
   both netlists at 1.111 ns.
+- ``make eco3-netlist-bench`` (at commit e2f1fb3 with the script of the next
+  commits): ``reclaim_stream`` and 1.3's three clear-stall runs on 1.5's
+  synthesized and final netlists at 1.111 ns and 1.0 ns in the project's
+  simulator, 16 of 16 pass; ``make eco3-netlist-bench-1.4``: the new run fails
+  on 1.4's final netlist at both periods. Sign-off's gatesim runs the twelve
+  released runs only.
 - ``make eco3-power-900``: 70.895 mW and 0.573% (4.01 mV) of drop at 900 MHz
   (1.4: 70.896 mW, 0.573%).
 - ``make bench-sim``: 180 of 180 runs of 1.0, 1.1, 1.3 and 1.5 pass in the

@@ -315,7 +315,9 @@ reclaim ended::
 ``make eco3-reclaim-bench`` runs it at ``REGION_ENTRIES`` 80 and 48, at
 1.111 ns and 1.0 ns, white-box and plain, with 1.3's three clear-stall runs at
 80. It is also in the extra bench of release 1.5's sign-off configuration,
-whose coverage and mutants checks run it at 1.0 ns. On release 1.4's RTL
+whose coverage and mutants checks run it at 1.0 ns, and ``make
+eco3-netlist-bench`` runs it with 1.3's three on 1.5's synthesized and final
+netlists in the project's simulator. On release 1.4's RTL
 (``RECLAIM_BENCH_DESIGN=eco2/design.json``) every ``reclaim_stream`` run fails
 with ``STATUS.RECLAIM still 1 after 60000 cycles``. The script
 ``tests/cases/eco3_walk_turn.py`` plants a walk term in the copy for

@@ -40,3 +40,19 @@ eco3-reclaim-bench: eco3-src
 eco3-reclaim-bench-fault:
 	bash eco3/reclaim_bench.sh build build/eco3-bench-fault $(eco3_design) plain 80 $(reclaim_bench_jobs)
 	bash eco3/reclaim_bench.sh run build/eco3-bench-fault 1 1.0 -- $(reclaim_bench_runs)
+
+# the new run and 1.3's clear-stall runs on 1.5's synthesized and final
+# netlists, at 1.111 ns and 1.0 ns, in the project's simulator; on 1.4's final
+# netlist (eco3-netlist-bench-1.4) the new run fails
+.PHONY: eco3-netlist-bench eco3-netlist-bench-1.4
+eco3-netlist-bench: eco3
+	@failed=0; \
+	for n in synth final; do \
+	  SIM_RUN="$(SIM_RUN)" $(NETLIST_BENCH_RUN) build/eco3-netlist-bench/$$n $(eco3_dir)/$$n/$(top).v "$(reclaim_bench_periods)" -- \
+	    $(reclaim_bench_runs) $(clear_bench_runs_1.5) || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+eco3-netlist-bench-1.4: spares eco3-src
+	SIM_RUN="$(SIM_RUN)" $(NETLIST_BENCH_RUN) build/eco3-netlist-bench/1.4 $(spares_final)/$(top).v "$(reclaim_bench_periods)" -- \
+	  $(reclaim_bench_runs)

@@ -106,6 +106,13 @@ and ``reclaim_stream`` at both periods in both builds, in the project's
 simulator: 68 of 68 pass (180 of 180 over releases 1.0, 1.1, 1.3 and 1.5, in
 80 s).
 
+On the netlists, ``make eco3-netlist-bench`` runs ``reclaim_stream`` and
+1.3's three clear-stall runs, plain build, in the project's simulator with the
+kit's cell models: all 16 pass on 1.5's synthesized and final netlists at
+1.111 ns and 1.0 ns, the reclaim ending by cycle 20,659 as on the RTL. On
+1.4's final netlist (``make eco3-netlist-bench-1.4``) the new run fails at
+both periods. Sign-off's gatesim check runs the twelve released runs only.
+
 Sign-off's faults check plants two walk terms in the patched copy
 (``tests/cases/eco3_walk_turn.py``) and runs ``make
 eco3-reclaim-bench-fault``: 1.4's ``~|occupancy | (occupancy[4] & ~step_walk)``

@@ -58,7 +58,7 @@ checks (doc/release.rst, Release 1.4).
 | Static IR drop per rail | 3% | 0.64% (4.46 mV), fed at the block's M9 pins | 0.57% (4.01 mV); 1.4: 0.573% | sign-off `ir`; `make eco3-power-900` |
 | Power | none | 78.7 mW (78.677) with every 256x128 macro charged 4.44 mW | 70.9 mW (70.895; 1.4: 70.896) with every 256x128 macro charged 4 mW | sign-off `power`; `make eco3-power-900` |
 | Lookup latency, capacity, throughput | 5 cycles, 16,384, 1 a cycle | 5, 16,384, 1,000 per 1,000 cycles | | testbench figures |
-| Bench: released runs; clear-stall runs and `reclaim_stream` | every run passes | 12 of 12 on RTL and both netlists; 4 of 4 | 12 of 12 on RTL and both netlists, 4 of 4 extra on RTL; `make eco3-reclaim-bench` 20 of 20 at 1.111 and 1.0 ns | sign-off `bench`, `gatesim`; `make eco3-bench-900` |
+| Bench: released runs; clear-stall runs and `reclaim_stream` | every run passes | 12 of 12 on RTL and both netlists; 4 of 4 | 12 of 12 on RTL and both netlists, 4 of 4 extra on RTL; `make eco3-reclaim-bench` 20 of 20 at 1.111 and 1.0 ns on RTL; `make eco3-netlist-bench` 16 of 16 on both netlists at both periods | sign-off `bench`, `gatesim`; `make eco3-bench-900` |
 | Mutants, coverage | sign-off bars | 28 of 30 and 20 of 20 caught (the two survivors of every release); 100% of lines and branches | | sign-off `mutants`, `coverage` |
 | Spare cells | every input tied in its group, every output open, every logic cell within each kind's radius | 1.4's 69 groups, all free; worst distance 24.9 um (flip-flop radius 27 um) | | `make eco3-check-spares` |
 | Scan | full scan over the functional flip-flops, 16 chains | 8,635 flip-flops chained, shift simulated; 69 tied spare flip-flops off the chains | | `make eco3-scan-shift`, `eco3-check-floorplan-final` |
@@ -89,6 +89,7 @@ stage is redone when the content of one of its inputs changes.
 | `make eco3-handoff`, `make eco3-handoff-views` | The 1.5 views, and their committed copies with the spare map in `views/eco3/` |
 | `make eco3-changes`, `make eco3-metal-only` | The change list and the GDS layers that differ from 1.4, and the check that they are metal and via layers only |
 | `make eco3-reclaim-bench` | The `reclaim_stream` run at REGION_ENTRIES 80 and 48 and 1.3's clear-stall runs, at 1.111 ns and 1.0 ns (`RECLAIM_BENCH_DESIGN=eco2/design.json`: on 1.4's RTL, where the new run fails) |
+| `make eco3-netlist-bench` | The same runs on 1.5's synthesized and final netlists in the project's simulator (`make eco3-netlist-bench-1.4`: the new run on 1.4's final netlist, where it fails) |
 | `make eco3-clock-report-pending` | The 1.5 clock report over every sink of `clk`, passing with its row in `signoff/pending`, and failing with the row removed or stale |
 | `make eco3-timing-900`, `make eco3-power-900`, `make eco3-bench-900` | Release 1.1's 900 MHz timing, power and drop, and the released bench at 1.111 ns on RTL and netlists, on the 1.5 layout |
 | `make signoff` | Rebuilds the six levels, runs two sign-offs at a time, then every own check two at a time |
@@ -106,6 +107,10 @@ working tree at a000f7d unless named):
   (`STATUS.RECLAIM` still 1 after 60,000 cycles of a branch every 5 or 6
   cycles), and passes on 1.5's, where the reclaim ends by cycle 20,659 of the
   stream (`make eco3-reclaim-bench`, 20 of 20 with 1.3's clear-stall runs).
+  On the netlists, in the project's simulator, the new run and 1.3's three
+  pass on 1.5's synthesized and final netlists at both periods (`make
+  eco3-netlist-bench`, 16 of 16), and the new run fails on 1.4's final
+  netlist at both (`make eco3-netlist-bench-1.4`).
   The interface specification, section Region reclaim, states when a walk
   step is taken and bounds a reclaim's length; the integration guide gives the
   erratum of releases 1.0 to 1.4.

@@ -796,8 +796,8 @@ level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
   extraction): all pass.
 - ``make eco3-bench-900``: bench 16 of 16 on the RTL and gatesim 24 of 24 on
   both netlists at 1.111 ns.
-- ``make eco3-netlist-bench`` (at commit e2f1fb3 with the script of the next
-  commits): ``reclaim_stream`` and 1.3's three clear-stall runs on 1.5's
+- ``make eco3-netlist-bench`` (in the working tree, with the scripts that
+  commit 25192f9 holds): ``reclaim_stream`` and 1.3's three clear-stall runs on 1.5's
   synthesized and final netlists at 1.111 ns and 1.0 ns in the project's
   simulator, 16 of 16 pass; ``make eco3-netlist-bench-1.4``: the new run fails
   on 1.4's final netlist at both periods. Sign-off's gatesim runs the twelve
@@ -812,6 +812,13 @@ level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
 - The own clock report of every level (``make clock-report``,
   ``eco1-clock-report`` and so on) with the rows of ``signoff/pending``: all
   pass, judged on the logs of their runs in this working tree.
+
+- ``signoff run signoff/btb_eco3.toml --release`` in a clean clone of commit
+  c9f41cd with an empty ``HOME``, after ``make eco3-handoff`` rebuilt the final
+  DEFs of 1.1 to 1.5 to their manifests' md5 sums in 17 minutes: SIGNOFF PASS,
+  31 passed, faults 2 of 2, record 19 of 19, in about 65 minutes at twelve
+  threads; lock not applicable there, since the clone has no copy of the
+  locked files beside it (the working-tree run passed it, 3 of 3).
 
 What was not run on 1.5: ``make signoff`` of the six levels from a clean
 clone, and the whole sign-off runs of 1.0 to 1.4 at this commit (their

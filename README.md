@@ -118,6 +118,10 @@ working tree at a000f7d unless named):
   removed, resized or moved, 2 nets rerouted, the GDS different in M2 to M7
   and V1 to V6 only (`make eco3-metal-only`, which fails on both of its planted
   faults).
+- `signoff run signoff/btb_eco3.toml --release`, in a clean clone of commit
+  c9f41cd whose `make eco3-handoff` rebuilt 1.1 to 1.5 to their manifests,
+  gives SIGNOFF PASS (31 passed, record 19 of 19, faults 2 of 2; lock not
+  applicable there, as the clone has no locked files beside it).
 - `signoff run signoff/btb_eco3.toml --record` gives SIGNOFF PASS (31 passed):
   lock with the new limits (48,000 planned cells), frozen against 1.4's final
   DEF, goals, bench 16 of 16 with the new run, gatesim 24 of 24, coverage,

@@ -843,6 +843,8 @@ passed in 2,041 s (34 minutes). A first attempt, at commit bcb4977, ran 1.5's
 three late steps beside the others: 21 bench compiles at about 2 GB each ran
 the 47 GB machine out of memory, and the kernel stopped one compile, so the
 run was stopped and commit 06036b9 moved the three steps after the others.
+From a clean clone of commit 7217f23 (the netlist runs and documents since),
+with nothing else running, all 25 steps passed again in 2,029 s.
 
 From a clean clone of commit e80b4ca (which differs from 87580bb in documents
 only) with an empty ``HOME``, all 21 steps passed in 19 minutes 50 seconds.

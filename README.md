@@ -127,12 +127,22 @@ working tree at a000f7d unless named):
   DEF, goals, bench 16 of 16 with the new run, gatesim 24 of 24, coverage,
   mutants, equivalence, and faults 2 of 2 (1.4's walk term and a walk that
   waits for an empty queue).
-- Own checks on the 1.5 layout, all passing: `eco3-reclaim-bench`, `eco3-bench-configs` (the released bench at REGION_ENTRIES 48, 64 and 80 at 1.111 ns), `eco3-bench-900` (bench 16 of 16 and gatesim 24 of 24 at 1.111 ns), `eco3-metal-only`, `eco3-check-spares`, `eco3-scan-shift`, `eco3-vt-share`, `eco3-check-floorplan-final`, `eco3-check-eco`, `eco3-xprop`, `eco3-handoff-checks` (the hand-off netlist proved equal to the 1.5 RTL) and `eco3-clock-report-pending`; `make bench-sim` 180 of 180.
+- Own checks on the 1.5 layout, all passing: `eco3-reclaim-bench`,
+  `eco3-netlist-bench`, `eco3-bench-configs` (the released bench at
+  REGION_ENTRIES 48, 64 and 80 at 1.111 ns), `eco3-bench-900` (bench 16 of 16
+  and gatesim 24 of 24 at 1.111 ns), `eco3-metal-only`, `eco3-check-spares`,
+  `eco3-scan-shift`, `eco3-vt-share`, `eco3-check-floorplan-final`,
+  `eco3-check-eco`, `eco3-xprop`, `eco3-handoff-checks` (the hand-off netlist
+  proved equal to the 1.5 RTL) and `eco3-clock-report-pending`; `make bench-sim`
+  180 of 180.
 - 900 MHz: `make eco3-timing-900` passes every timing check of release 1.1's
-  constraints (+167.5 ps setup at SS, +12.9 ps hold at FF). `make eco3-power-900` gives 70.895 mW and 0.573% (4.01 mV) of drop (1.4: 70.896 mW, 0.573%).
+  constraints (+167.5 ps setup at SS, +12.9 ps hold at FF). `make
+  eco3-power-900` gives 70.895 mW and 0.573% (4.01 mV) of drop (1.4: 70.896
+  mW, 0.573%).
 - The own clock report counts every sink of `clk`, the 17 memory clock pins
   included, and fails over 80 ps unless `signoff/pending` lists the miss with
-  its figure (`make eco3-clock-report-pending` shows both failures).
+  its figure (`make eco3-clock-report-pending` shows both failures). The
+  clock report of every level passes with its row.
 - The five earlier final DEFs were rebuilt from an empty `build/` in this
   working tree and equal their manifests' md5 sums; the earlier levels'
   sign-off configurations read the new pending rows (`--only lock`).
@@ -140,9 +150,9 @@ working tree at a000f7d unless named):
   statement of work's 48,000 planned cells, where 1.4's held 96,000; sign-off
   counts 34,477 logic cells against its bar of 72,000.
 - The landing test (`.ci/run`, 25 steps, 1.5's sign-off on sources, early
-  sign-off and reclaim runs after the others) passed from a clean clone of
-  commit 06036b9 with an empty `HOME` in 34 minutes (doc/release.rst, Landing
-  test).
+  sign-off and reclaim runs after the others) passed from clean clones of
+  commits 06036b9 and 7217f23 with an empty `HOME`, in 34 minutes each
+  (doc/release.rst, Landing test).
 - The specification states the block's behaviour at a ring clear's start and
   thirteen rules a reader had to guess (interface specification, ring
   register map and integration guide, commit c09d52e).
@@ -173,8 +183,8 @@ Open (details in doc/release.rst and the integration guide):
   there, so it is not among sign-off's runs. On release 1.4's RTL,
   `reclaim_stream` at REGION_ENTRIES 48 and 1.111 ns also shows white-box
   read-order errors and a counter two short in Verilator, which the project's
-  simulator does not. All of 1.5's runs pass in the project's simulator with
-  no edge missing: `make bench-sim`, the stand-in, runs every bench run of
+  simulator does not. All of 1.5's runs pass in the project's simulator:
+  `make bench-sim`, the stand-in, runs every bench run of
   1.0, 1.1, 1.3 and 1.5 there (180 of 180, run record Simulator edges and ECO
   3). No sign-off verdict changes.
 - The spares are not yet used in a fix (1.5's fix needed none); their radii

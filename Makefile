@@ -133,6 +133,13 @@ check-floorplan-final: $(final_dir)/$(top).def
 	  --lef $(lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef $(lef_dir)/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef $(lef_dir)/fakeram_256x128.lef $(lef_dir)/fakeram_256x64.lef
 
+# every level's clock report judged again on its last logs, with its row in
+# signoff/pending and with the row removed or stale
+.PHONY: clock-report-pending-levels
+clock-report-pending-levels:
+	failed=0; for level in btb eco1 1ghz eco2 spares eco3; do \
+	  bash tests/clock_report_pending.sh --judge $$level || failed=1; done; exit $$failed
+
 # sign-off and the project's own checks on a full rebuild
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff_checks := scan-shift xprop clock-report vt-share check-floorplan check-floorplan-final check-eco handoff-checks bench-configs

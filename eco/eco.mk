@@ -66,6 +66,11 @@ eco1_checks := scan-shift clock-report vt-share check-floorplan-final check-eco 
 $(addprefix eco1-,$(eco1_checks)): eco1-%: eco1
 	$(eco1_make) $*
 
+# the clock report judged again on its last logs
+.PHONY: eco1-clock-report-judge
+eco1-clock-report-judge:
+	$(eco1_make) clock-report-judge
+
 eco1-xprop: eco1-src
 	DESIGN_JSON=$(eco_design) XPROP_OUT=$(eco_dir)/xprop $(XPROP_RUN)
 

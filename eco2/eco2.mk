@@ -61,6 +61,11 @@ eco2_checks := scan-shift clock-report vt-share check-floorplan-final check-eco 
 $(addprefix eco2-,$(eco2_checks)): eco2-%: eco2
 	$(eco2_make) $*
 
+# the clock report judged again on its last logs
+.PHONY: eco2-clock-report-judge
+eco2-clock-report-judge:
+	$(eco2_make) clock-report-judge
+
 eco2-xprop: eco2-src
 	DESIGN_JSON=$(eco2_design) XPROP_OUT=$(eco2_dir)/xprop $(XPROP_RUN)
 

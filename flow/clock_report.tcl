@@ -68,9 +68,9 @@ if {![info exists ::env(CLOCK_SCENE)]} {
   }
 
   # A skew over the limit passes only where the pending list has a row under
-  # the check's own key, the level's make target and skew (for example
-  # eco3-clock-report:skew), that gives the worst figure of the run in ps, to
-  # 0.1 ps, in its reason.
+  # the check's own key, the level's make target (for example
+  # eco3-clock-report), that gives the worst figure of the run in ps, to 0.1 ps,
+  # in its reason.
   set key [setting CLOCK_REPORT_KEY ""]
   set pending_file [setting CLOCK_REPORT_PENDING signoff/pending]
   set listed_skew ""

@@ -86,13 +86,13 @@ $(LAYOUT_DIR)/final/btb.gds: flow/gds.py $(LAYOUT_DIR)/final/btb.def
 final: $(LAYOUT_DIR)/final/btb.odb $(LAYOUT_DIR)/final/btb.gds
 
 # clock latency, skew and port registers at every mode and corner
-# A level's skew miss, if any, is listed in signoff/pending under the key of
-# its make target, clock-report:skew for release 1.0 and PREFIX-clock-report:skew
-# for the level of sign-off configuration btb_PREFIX; clock-report-judge judges
-# the last run's logs again against CLOCK_REPORT_PENDING.
+# A level's skew miss, if any, is listed in signoff/pending under the name of
+# its make target, clock-report for release 1.0 and PREFIX-clock-report for the
+# level of sign-off configuration btb_PREFIX; clock-report-judge judges the last
+# run's logs again against CLOCK_REPORT_PENDING.
 CLOCK_REPORT_PENDING ?= signoff/pending
 clock_report_level = $(patsubst btb_%,%,$(filter-out btb,$(notdir $(HANDOFF_SIGNOFF))))
-clock_report_key = $(if $(clock_report_level),$(clock_report_level)-)clock-report:skew
+clock_report_key = $(if $(clock_report_level),$(clock_report_level)-)clock-report
 clock_report_env = CLOCK_REPORT_KEY=$(clock_report_key) CLOCK_REPORT_PENDING=$(CLOCK_REPORT_PENDING)
 
 clock-report: $(LAYOUT_DIR)/final/btb.def

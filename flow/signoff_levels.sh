@@ -72,8 +72,12 @@ for check in "$@"; do
     echo "=== $check"
     cat "build/signoff/checks/$check.log"
     result=$(cat "build/signoff/checks/$check.result" 2>/dev/null || echo "FAIL  $check (no result)")
+    # a check that passes only on its row of signoff/pending is a listed miss
+    if [[ $result == pass* ]] && grep -q 'listed in signoff/pending' "build/signoff/checks/$check.log"; then
+        result="open  ${result#pass  }: passes only on its row of signoff/pending, a listed miss"
+    fi
     results+=("$result")
-    [[ $result == pass* ]] || failed=$((failed + 1))
+    [[ $result == pass* || $result == open* ]] || failed=$((failed + 1))
 done
 
 echo "=== summary"
@@ -82,5 +86,10 @@ for level in "${levels[@]}"; do
     tail -3 "build/signoff/$level.log"
 done
 printf '%s\n' "${results[@]}"
-echo "$failed of $(( ${#levels[@]} + $# )) failed; a level marked open is not signed off"
+open=$(printf '%s\n' "${results[@]}" | grep -c '^open')
+if [ "$failed" -eq 0 ] && [ "$open" -eq 0 ]; then
+    echo "0 of $(( ${#levels[@]} + $# )) failed, none open: signed off"
+else
+    echo "$failed of $(( ${#levels[@]} + $# )) failed, $open open on rows of signoff/pending: not signed off"
+fi
 [ "$failed" -eq 0 ]

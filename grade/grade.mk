@@ -60,6 +60,11 @@ grade_built_checks := $(filter-out vt-share,$(grade_checks))
 $(addprefix 1ghz-,$(grade_built_checks)): 1ghz-%: 1ghz
 	$(grade_make) $*
 
+# the clock report judged again on its last logs
+.PHONY: 1ghz-clock-report-judge
+1ghz-clock-report-judge:
+	$(grade_make) clock-report-judge
+
 # the SLVT share reads the final DEF as it stands, so that a damaged copy is judged and not rebuilt
 1ghz-vt-share:
 	python3 flow/vt_share.py $(grade_dir)/final/$(top).def

@@ -142,10 +142,13 @@ design (implementation plan, Clock tree): the lead covers the 50 ps hold of
 the write data and gives the read path the same time. Meeting 80 ps needs every
 lead under about 41 ps, hold padding on the write data and a new clock tree,
 which a metal-only release cannot give. Each level's miss is listed in
-``signoff/pending`` under the check's own key (``clock-report:skew``,
-``eco1-clock-report:skew`` and so on) with its figure, and the check fails over
-80 ps unless the row gives this run's worst figure. ``make
+``signoff/pending`` under the name of its clock report's make target
+(``clock-report``, ``eco1-clock-report`` and so on) with its figure, and the
+check fails over 80 ps unless the row gives this run's worst figure. ``make
 eco3-clock-report-pending`` runs the 1.5 report, which passes with its row,
 and judges the same logs again with the row removed and with its figures
-moved by 1 ps; both fail with ``over: skew``. Sign-off's ``clock_skew_ns``
-counts registers only, 64.1 ps at SS on 1.4.
+moved by 1 ps; both fail with ``over: skew``. ``make
+clock-report-pending-levels`` does the same for every level on the logs of its
+last report. Sign-off's ``clock_skew_ns`` counts registers only, 64.1 ps at SS
+on 1.4. Because the clock report passes only on its row, no release is signed
+off.

@@ -70,6 +70,11 @@ spares_checks := scan-shift clock-report vt-share check-floorplan-final check-ec
 $(addprefix spares-,$(spares_checks)): spares-%: spares
 	$(spares_make) $*
 
+# the clock report judged again on its last logs
+.PHONY: spares-clock-report-judge
+spares-clock-report-judge:
+	$(spares_make) clock-report-judge
+
 spares-xprop: eco2-src
 	DESIGN_JSON=$(eco2_design) XPROP_OUT=$(spares_dir)/xprop $(XPROP_RUN)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Writes a copy of the pending list with the clock report's skew row of one
-# level (KEY, for example eco3-clock-report:skew) removed (unlisted) or with the
+# level (KEY, for example eco3-clock-report) removed (unlisted) or with the
 # figures in its reason moved by 1 ps (stale).
 import re
 import sys

@@ -160,7 +160,7 @@ RW-1             high     With every region entry in use, a taken miss  A walk s
                           block learns no new region while the stream
                           lasts.
 CK-1             medium   The own clock report left the 17 memory clock The report counts every sink of ``clk``, the  The own clock report of every level, its
-                          pins out of insertion and skew, so the 80 ps  memories' clock pins included, and fails      pending rows, and ``make
-                          skew target was met over registers only;      over 80 ps unless ``signoff/pending`` lists   eco3-clock-report-pending``
-                          over every sink it is 111.0 ps at SS.         the miss under its own key with its figure.
+                          pins out of insertion and skew, so the 80 ps  memories' clock pins included, and fails      pending rows, ``make
+                          skew target was met over registers only;      over 80 ps unless ``signoff/pending`` lists   eco3-clock-report-pending`` and ``make
+                          over every sink it is 111.0 ps at SS.         the miss under its own key with its figure.   clock-report-pending-levels``
 ================ ======== ============================================= ============================================= =============================================

@@ -11,8 +11,8 @@ route, time and test the block.
 
 The block is 287.712 um wide and 194.400 um tall, with its origin at the lower
 left corner. Its signals are routed on M2 to M7, and M8 and M9 hold only its
-supply straps. The figures below are from the layout of commit 8bbfda9, the
-last one signed off, and each table names the run that gave it.
+supply straps. The figures below are from the layout of commit 8bbfda9
+(release 1.0), and each table names the run that gave it.
 
 Releases and parts
 ------------------
@@ -26,7 +26,7 @@ Release     Part                      Core clock   What it is
 1.2         1.0 GHz server cores      1.000 ns     1.1's layout after a timing ECO:
                                                    144 cells changed to faster
                                                    threshold-voltage flavours in place;
-                                                   not signed off, replaced by 1.3
+                                                   sign-off open, replaced by 1.3
 1.3         both parts                1.000 ns and 1.2's layout with ``LOOKUP_STALLS``
                                       1.111 ns     corrected around a clear, a functional
                                                    ECO of one gate
@@ -37,6 +37,10 @@ Release     Part                      Core clock   What it is
                                       1.111 ns     steps taking turns with branches, a
                                                    metal-only ECO of one pin
 =========== ========================= ============ ========================================
+
+No release is signed off, because the skew of ``clk`` over every sink misses
+the specification's 80 ps in every release (see `Clocks`_). Sign-off's own
+runs give SIGNOFF PASS for every release but 1.2.
 
 Release 1.5 is the release for both parts. It differs from 1.4 in one input pin
 of one gate, moved to another net, and the two nets routed again: while a
@@ -107,10 +111,10 @@ ps of setup at SS and the same hold, so one GDS, 1.2's, serves both parts: the
 ``views/1ghz/sdc``. The 1.2 timing views were written with the 1.0 GHz
 constraints; their arcs were not compared with views written at 900 MHz.
 
-Release 1.2 is not signed off: the locked testbench fails one run at 1.0 ns, on
-a counter of release 1.1's function that the grade keeps (see `LOOKUP_STALLS
-erratum of releases 1.0 to 1.2`_). The figures below are 1.0's unless a table
-names 1.1, 1.2 or 1.3.
+Sign-off's own run of release 1.2 stays SIGNOFF OPEN: the locked testbench
+fails one run at 1.0 ns, on a counter of release 1.1's function that the grade
+keeps (see `LOOKUP_STALLS erratum of releases 1.0 to 1.2`_). The figures below
+are 1.0's unless a table names 1.1, 1.2 or 1.3.
 
 Pins
 ----

@@ -1,6 +1,18 @@
 Jararaca-BTB releases
 =====================
 
+No release is signed off. Counted over every sink of ``clk``, the 17 memory
+clock pins included, the skew misses the statement of work's 80 ps in every
+release: 110.7 ps at SS and 86.5 ps at TT in 1.0, and 111.1 or 111.0 ps and
+86.8 ps in 1.1 to 1.5. The memories' clock pins lead the register mean by 32 to
+72 ps at SS by design (implementation plan, Clock tree). Each level's own clock
+report passes only on its row of ``signoff/pending``, under the name of its
+make target (``clock-report``, ``eco1-clock-report`` and so on). The verdicts
+below are those of the sign-off command's own runs: SIGNOFF PASS for every
+release but 1.2, whose run stays SIGNOFF OPEN. A clock report that is said
+below to pass was judged over the registers alone, as the report did before
+release 1.5.
+
 Release 1.0
 -----------
 
@@ -286,9 +298,9 @@ after release 1.1's patch to a copy and runs ``eco2/edit.tcl`` on a copy of the
 routed 1.2 database, which builds the layout of commit 29932d3: one ``AND3x1``
 added in a free site, four nets routed again, no other cell added, removed,
 resized or moved. Its ports, pins, outline, placement of every 1.2 cell and
-clock tree are 1.2's (sign-off's frozen check). It is signed off at 1.0 GHz
-with the constraints of ``constraints/1ghz``, and timed at 900 MHz with
-release 1.1's. Its views are committed under ``views/eco2/``, written by
+clock tree are 1.2's (sign-off's frozen check). Its sign-off run clocks it at
+1.0 GHz with the constraints of ``constraints/1ghz``, and it is timed at
+900 MHz with release 1.1's. Its views are committed under ``views/eco2/``, written by
 ``make eco2-handoff-views``, with ``views/eco2/MANIFEST`` for the build
 products. The abstract and the constraints are 1.2's.
 
@@ -569,8 +581,9 @@ stage (``spares/``) on a copy of 1.3's database before fill and the 1.0 flow's
 final stage on the result: 828 cells added, no cell removed, resized or moved,
 and only the new tie nets routed, every other wire held. The plan is derived in
 the implementation plan, section Spare cells, and the stage is described in the
-run record Spare cells. It is signed off at 1.0 GHz with the constraints of
-``constraints/1ghz`` and timed at 900 MHz with release 1.1's. Its views are
+run record Spare cells. Its sign-off run clocks it at 1.0 GHz with the
+constraints of ``constraints/1ghz``, and it is timed at 900 MHz with release
+1.1's. Its views are
 committed under ``views/spares/``, written by ``make spares-handoff-views``,
 with the spare map and ``views/spares/MANIFEST`` for the build products.
 
@@ -727,9 +740,9 @@ releases 1.0 to 1.4 is in the integration guide). ``make eco3`` applies
 the 1.0 flow's post-route stage on a copy of 1.4's database before fill: one
 input pin of one NAND2 moves to another net, the two nets are routed again, and
 no cell is added, removed, resized or moved, so no spare is used. The stage is
-described in the run record ECO 3 and in ``eco3/README.rst``. It is signed off
-at 1.0 GHz with the constraints of ``constraints/1ghz`` and timed at 900 MHz
-with release 1.1's. Its views are committed under ``views/eco3/``, written by
+described in the run record ECO 3 and in ``eco3/README.rst``. Its sign-off run
+clocks it at 1.0 GHz with the constraints of ``constraints/1ghz``, and it is
+timed at 900 MHz with release 1.1's. Its views are committed under ``views/eco3/``, written by
 ``make eco3-handoff-views``, with 1.4's spare map and ``views/eco3/MANIFEST``.
 
 ======================================= ==================================
@@ -791,9 +804,10 @@ level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
 - ``make eco3-bench-configs`` (the released bench at 48, 64 and 80 at
   1.111 ns), ``eco3-check-spares``, ``eco3-metal-only``, ``eco3-vt-share``,
   ``eco3-check-floorplan-final``, ``eco3-check-eco``, ``eco3-scan-shift``,
-  ``eco3-xprop``, ``eco3-clock-report-pending``, ``eco3-handoff-checks`` (the
-  hand-off netlist proved equal to the 1.5 RTL, the SPEF equal to sign-off's
-  extraction): all pass.
+  ``eco3-xprop``, ``eco3-handoff-checks`` (the hand-off netlist proved equal to
+  the 1.5 RTL, the SPEF equal to sign-off's extraction): all pass.
+  ``eco3-clock-report-pending``: the report passes on its row of
+  ``signoff/pending`` only, and fails with the row removed or stale.
 - ``make eco3-bench-900``: bench 16 of 16 on the RTL and gatesim 24 of 24 on
   both netlists at 1.111 ns.
 - ``make eco3-netlist-bench`` (in the working tree, with the scripts that
@@ -809,9 +823,11 @@ level rebuilt from an empty ``build/`` to its manifest's DEF md5 sum:
 - The metal-only check on release 1.3's change from 1.2, a real change with
   one cell added, fails as it should (cells added 1, 31 fillers changed, and
   GCut, Active, LIG, LISD and SDT differ).
-- The own clock report of every level (``make clock-report``,
-  ``eco1-clock-report`` and so on) with the rows of ``signoff/pending``: all
-  pass, judged on the logs of their runs in this working tree.
+- ``make clock-report-pending-levels`` at commit bf94dda: the own clock report
+  of every level (``make clock-report``, ``eco1-clock-report`` and so on),
+  judged again on the logs of its last run in this working tree, passes on its
+  row of ``signoff/pending`` only, and fails with the row removed and with its
+  figures 1 ps higher.
 
 - ``signoff run signoff/btb_eco3.toml --release`` in a clean clone of commit
   c9f41cd with an empty ``HOME``, after ``make eco3-handoff`` rebuilt the final

@@ -1,7 +1,7 @@
 Hold margin
 ===========
 
-The layout signed off at commit 6e3fb34 held +6.9 ps of hold slack at the fast
+The layout of sign-off's run at commit 6e3fb34 held +6.9 ps of hold slack at the fast
 corner, because hold was repaired to a 5 ps margin and detailed routing took a
 few picoseconds of it. A block handed to integration needs more, since the top's
 own clock and wires come on top. The margin was raised to 15 ps (commit

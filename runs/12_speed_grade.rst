@@ -55,7 +55,7 @@ Run                          What happened                                      
 4 (scratch)                  Second and third repairs with the two limiting        Not adopted: the grade's worst path stays
                              endpoints left out took the rest to +65.8 and +66.8   where it was, and the next limits are
                              ps with 58 more swaps                                 themselves close to fully swapped
-5, commit 189d471            The release 1.2 layout (price 30): 144 cells changed, none       Signed off below
+5, commit 189d471            The release 1.2 layout (price 30): 144 cells changed, none       Sign-off run below
                              added, moved or removed, 53 nets routed again, no
                              router marker; setup +59.7 ps at SS, hold 13.5 ps at
                              FF with the scan enable free

@@ -51,7 +51,7 @@ Run                           What happened                                 Acti
                               hold cell on the event net. On the extracted
                               result the path through the gate had 84.7 ps
                               of hold at FF, so the cell was needless
-4, commit 29932d3             One AND3 added, nothing repaired, 4 nets      Signed off below
+4, commit 29932d3             One AND3 added, nothing repaired, 4 nets      Sign-off run below
                               routed again, no router marker
 ============================= ============================================= =============================================
 

@@ -118,8 +118,8 @@ Not done
 --------
 
 - The bench was not changed to avoid the pattern. Its helpers are part of the
-  released bench that 1.0 to 1.3 sign off, and any change would change all
-  four releases' sign-off inputs.
+  released bench that sign-off runs for 1.0 to 1.3, and any change would
+  change all four releases' sign-off inputs.
 - Sign-off's gate-level runs (gatesim), also in Verilator, were not measured for
   missing edges. They run the same bench, with the same helpers, on the
   netlists.

@@ -68,7 +68,7 @@ Run                           What happened                                 Acti
                               fill, spares and ECO 1's cells on no net,
                               since a DEF carries the connections but not
                               the rules that the final stage applies
-6 (commit f610711)            Signed off below
+6 (commit f610711)            Sign-off run below
 ============================= ============================================= =============================================
 
 The map first named orientations as the database does (R0, MX); it now writes

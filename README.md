@@ -11,17 +11,24 @@ clear. The block is one flat ASAP7 layout of standard cells and 17 SRAM macros
 (sixteen `fakeram_256x128` for the data array, one `fakeram_256x64` for the
 pseudo-LRU state).
 
-**Release 1.5 is the current release and serves both parts**: it is signed off
-with the core clock at 1.0 GHz (server part) and its layout meets every timing
-check with the 900 MHz constraints of releases 1.0 and 1.1. It is release
-1.4's routed layout with one functional fix made in the metal and via layers
-alone: while a region reclaim runs, its walk steps take turns with branches
-whenever the queue holds any, so a reclaim ends under any stream of branches
-(interface specification, section Region reclaim). One input pin of one gate
-moves to another net; no cell is added, removed, resized or moved, no spare is
-used, and the pins, placement, clock tree, spare cells and abstract are 1.4's.
-Releases 1.0 to 1.4, their figures and release runs are in
-[doc/release.rst](doc/release.rst); release 1.2 is not signed off.
+**Release 1.5 is the current release and serves both parts. It is not signed
+off**, because the skew of `clk` over every sink, the 17 memory clock pins
+included, misses the statement of work's 80 ps: 111.0 ps at SS and 86.8 ps at
+TT. The memories' clock pins lead the register mean by 32 to 72 ps at SS by
+design, and the own clock report passes only on its row of `signoff/pending`.
+Sign-off's own run of 1.5, with the core clock at 1.0 GHz (server part), gives
+SIGNOFF PASS of its checks, and the layout meets every timing check with the
+900 MHz constraints of releases 1.0 and 1.1.
+
+Release 1.5 is release 1.4's routed layout with one functional fix made in the
+metal and via layers alone: while a region reclaim runs, its walk steps take
+turns with branches whenever the queue holds any, so a reclaim ends under any
+stream of branches (interface specification, section Region reclaim). One
+input pin of one gate moves to another net; no cell is added, removed, resized
+or moved, no spare is used, and the pins, placement, clock tree, spare cells
+and abstract are 1.4's. Releases 1.0 to 1.4, their figures and release runs
+are in [doc/release.rst](doc/release.rst). None of them is signed off, for the
+same skew miss, and sign-off's own run of release 1.2 also stays SIGNOFF OPEN.
 
 The 1.5 layout is built by commit a000f7d (`make eco3`, the edit in
 [eco3/](eco3/README.rst) on a copy of 1.4's routed database before fill). Its
@@ -91,8 +98,9 @@ stage is redone when the content of one of its inputs changes.
 | `make eco3-reclaim-bench` | The `reclaim_stream` run at REGION_ENTRIES 80 and 48 and 1.3's clear-stall runs, at 1.111 ns and 1.0 ns (`RECLAIM_BENCH_DESIGN=eco2/design.json`: on 1.4's RTL, where the new run fails) |
 | `make eco3-netlist-bench` | The same runs on 1.5's synthesized and final netlists in the project's simulator (`make eco3-netlist-bench-1.4`: the new run on 1.4's final netlist, where it fails) |
 | `make eco3-clock-report-pending` | The 1.5 clock report over every sink of `clk`, passing with its row in `signoff/pending`, and failing with the row removed or stale |
+| `make clock-report-pending-levels` | The same judgement for every level, on the logs of its last clock report |
 | `make eco3-timing-900`, `make eco3-power-900`, `make eco3-bench-900` | Release 1.1's 900 MHz timing, power and drop, and the released bench at 1.111 ns on RTL and netlists, on the 1.5 layout |
-| `make signoff` | Rebuilds the six levels, runs two sign-offs at a time, then every own check two at a time |
+| `make signoff` | Rebuilds the six levels, runs two sign-offs at a time, then every own check two at a time; a check that passes only on a row of `signoff/pending` is marked open, and the summary says signed off only with every level at SIGNOFF PASS and nothing open |
 | `make bench-sim`, `make sim-edges` | Every bench run of 1.0, 1.1, 1.3 and 1.5 in the project's simulator, and its clock-edge test (`make sim-edges-signoff`: the same test in Verilator, a listed miss) |
 | `bash .ci/run` | The landing test (steps and times in doc/release.rst) |
 
@@ -141,8 +149,12 @@ working tree at a000f7d unless named):
   mW, 0.573%).
 - The own clock report counts every sink of `clk`, the 17 memory clock pins
   included, and fails over 80 ps unless `signoff/pending` lists the miss with
-  its figure (`make eco3-clock-report-pending` shows both failures). The
-  clock report of every level passes with its row.
+  its figure under the name of the report's make target (`clock-report`,
+  `eco1-clock-report` and so on, keys without a colon). `make
+  eco3-clock-report-pending` runs the 1.5 report and shows it fail with the row
+  removed and with stale figures. At commit bf94dda, `make
+  clock-report-pending-levels` judged the last logs of every level's report:
+  each passes on its row only and fails in both of those cases.
 - The five earlier final DEFs were rebuilt from an empty `build/` in this
   working tree and equal their manifests' md5 sums; the earlier levels'
   sign-off configurations read the new pending rows (`--only lock`).
@@ -169,9 +181,10 @@ Open (details in doc/release.rst and the integration guide):
   design, for the write data's hold and the read path; the registers alone
   span 65.7 ps. Meeting it needs leads under about 41 ps, hold padding on the
   write data and a new clock tree, which no metal-only release can give. Each
-  level's miss is a row of `signoff/pending` under its clock report's key.
-- Release 1.2 is not signed off (its four rows in `signoff/pending`); 1.3 to
-  1.5 replace it.
+  level's miss is a row of `signoff/pending` under its clock report's make
+  target, and no release is signed off while it stands.
+- Sign-off's own run of release 1.2 stays SIGNOFF OPEN (its four rows in
+  `signoff/pending`); 1.3 to 1.5 replace it.
 - The margin at 1.0 GHz (+56.5 ps) stops at the `upd_valid` path into the
   queue's input clock gate, which no metal-only fix with a spare gate of the
   slower kinds can serve (implementation plan, section Spare cells).

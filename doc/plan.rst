@@ -321,9 +321,10 @@ plan of a 70 ps lead puts the replacement memory 71.7 ps ahead of their mean.
 Meeting 80 ps needs every lead under about 41 ps at SS, hold padding on the
 write data that the lead now covers, and a new tree. Releases 1.0 to 1.5 keep
 this tree, the miss is listed as open in each level's row of the pending list,
-and no release is signed off while it stands. The port registers are the registers at the far end of a timed path from
-an input or to an output, as sign-off counts them. Reset synchronizers, whose
-ports have no launching clock, and clock gates on port paths are not among them.
+and no release is signed off while it stands. The port registers are the
+registers at the far end of a timed path from an input or to an output, as
+sign-off counts them. Reset synchronizers, whose ports have no launching clock,
+and clock gates on port paths are not among them.
 
 The measured columns below are in ps, from the clock report (``make
 clock-report``) on the final layout of commit 8bbfda9; the row over every sink

@@ -3,7 +3,7 @@
 # make bench-configs: every run of design.json's bench, then of the ECO's
 # patched copy (eco/eco.mk), with the white-box checks on, at each allowed end
 # and the middle of REGION_ENTRIES (48 and 64 give the 9-bit tag, 80 the 8-bit
-# one, as signed off), plus runs from an all-ones and a second random start.
+# one, as sign-off runs it), plus runs from an all-ones and a second random start.
 # Fails if any run at any value fails.
 # make bench-config-N: one value alone.
 

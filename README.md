@@ -171,7 +171,13 @@ working tree at a000f7d unless named):
 
 Not run for 1.5: `make signoff` of all six levels from a clean clone (about
 4.5 hours on this machine), and the whole sign-off runs of 1.0 to 1.4 at this
-commit, whose layouts, RTL and configurations are unchanged.
+commit, whose layouts, RTL and configurations are unchanged. The marking of
+open checks in `make signoff`'s summary (commit bf94dda) was tried only with
+no sign-off runs (`SIGNOFF_RUNS=0`, no level logs in this working tree, so
+every level counted as failed) and three checks: two clock reports judged again
+on their last logs, which it marked open, and `make versions`, which passed.
+Every level's configuration reads the pending rows under their new keys
+(`--only lock`, 6 of 6).
 
 Open (details in doc/release.rst and the integration guide):
 

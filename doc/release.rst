@@ -860,7 +860,9 @@ three late steps beside the others: 21 bench compiles at about 2 GB each ran
 the 47 GB machine out of memory, and the kernel stopped one compile, so the
 run was stopped and commit 06036b9 moved the three steps after the others.
 From a clean clone of commit 7217f23 (the netlist runs and documents since),
-with nothing else running, all 25 steps passed again in 2,029 s.
+with nothing else running, all 25 steps passed again in 2,029 s, and from a
+clean clone of commit 7e970b5 (the pending rows under their new keys) in
+2,017 s.
 
 From a clean clone of commit e80b4ca (which differs from 87580bb in documents
 only) with an empty ``HOME``, all 21 steps passed in 19 minutes 50 seconds.

@@ -163,8 +163,8 @@ working tree at a000f7d unless named):
   counts 34,477 logic cells against its bar of 72,000.
 - The landing test (`.ci/run`, 25 steps, 1.5's sign-off on sources, early
   sign-off and reclaim runs after the others) passed from clean clones of
-  commits 06036b9 and 7217f23 with an empty `HOME`, in 34 minutes each
-  (doc/release.rst, Landing test).
+  commits 06036b9, 7217f23 and 7e970b5 with an empty `HOME`, in 34 minutes
+  each (doc/release.rst, Landing test).
 - The specification states the block's behaviour at a ring clear's start and
   thirteen rules a reader had to guess (interface specification, ring
   register map and integration guide, commit c09d52e).

@@ -140,9 +140,8 @@ working tree at a000f7d unless named):
   REGION_ENTRIES 48, 64 and 80 at 1.111 ns), `eco3-bench-900` (bench 16 of 16
   and gatesim 24 of 24 at 1.111 ns), `eco3-metal-only`, `eco3-check-spares`,
   `eco3-scan-shift`, `eco3-vt-share`, `eco3-check-floorplan-final`,
-  `eco3-check-eco`, `eco3-xprop`, `eco3-handoff-checks` (the hand-off netlist
-  proved equal to the 1.5 RTL) and `eco3-clock-report-pending`; `make bench-sim`
-  180 of 180.
+  `eco3-check-eco`, `eco3-xprop` and `eco3-handoff-checks` (the hand-off
+  netlist proved equal to the 1.5 RTL); `make bench-sim` 180 of 180.
 - 900 MHz: `make eco3-timing-900` passes every timing check of release 1.1's
   constraints (+167.5 ps setup at SS, +12.9 ps hold at FF). `make
   eco3-power-900` gives 70.895 mW and 0.573% (4.01 mV) of drop (1.4: 70.896
@@ -150,11 +149,11 @@ working tree at a000f7d unless named):
 - The own clock report counts every sink of `clk`, the 17 memory clock pins
   included, and fails over 80 ps unless `signoff/pending` lists the miss with
   its figure under the name of the report's make target (`clock-report`,
-  `eco1-clock-report` and so on, keys without a colon). `make
-  eco3-clock-report-pending` runs the 1.5 report and shows it fail with the row
-  removed and with stale figures. At commit bf94dda, `make
+  `eco1-clock-report` and so on, keys without a colon). At commit bf94dda,
+  `make eco3-clock-report-pending` ran the 1.5 report anew, and `make
   clock-report-pending-levels` judged the last logs of every level's report:
-  each passes on its row only and fails in both of those cases.
+  each passes on its row only, and fails with the row removed and with its
+  figures 1 ps higher.
 - The five earlier final DEFs were rebuilt from an empty `build/` in this
   working tree and equal their manifests' md5 sums; the earlier levels'
   sign-off configurations read the new pending rows (`--only lock`).

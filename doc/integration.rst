@@ -552,7 +552,7 @@ Views
 ``build/btb/handoff``; ``make eco1-handoff`` and ``make 1ghz-handoff`` build
 release 1.1's and 1.2's into ``build/eco1/handoff`` and ``build/1ghz/handoff``,
 committed under ``views/eco1/`` and ``views/1ghz/`` with a manifest each. The abstract, the timing views and the constraints are
-also committed under ``views/``, taken from the signed-off layout, and
+also committed under ``views/``, taken from release 1.0's final layout, and
 ``make handoff-views`` refreshes them from a new one. Sign-off compares a
 rebuild with the committed copies. The GDS, the netlists and the SPEF stay
 build products, and ``views/MANIFEST`` holds their md5 sums, so a delivery can
